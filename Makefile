@@ -1,0 +1,13 @@
+# Sunyani-HAC build. Every result is rebuilt from committed files; stages
+# are redone when the content of their inputs changes (see flow/stamp.mk).
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all
+all: place
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tests/tests.mk
+-include model/murphi/model.mk
