@@ -226,7 +226,9 @@ may be skipped. Consecutive tiles use alternate tile buffers, starting with buff
 reset. At ``LIGHTS`` up to 4 every beat has group 0. A beat is dropped and counted in
 ``ERR_RASTER`` when it starts a tile in the wrong buffer, has a quad index not above the
 previous one in its tile, or has group 1. A dropped beat that has ``last`` set still ends its
-tile if that tile is open.
+tile if that tile is open. A beat that starts a tile in the wrong buffer is accepted only once
+the buffer that the next tile must use is free, and is then dropped. Within a tile only the
+first beat's tag counts, so a later beat with another tag still belongs to the open tile.
 
 The ray unit may launch a quad's rays from the cycle after its beat transfers. The block
 accepts a beat that starts a tile only once that tile's buffer is free, so every accepted quad
@@ -312,9 +314,13 @@ counter.
    * - ``ERR_RASTER``
      - A raster beat dropped, as listed under the raster format
 
-A tile is open from its first accepted beat until its last flush beat transfers. A result for
-an open tile whose quad has not yet been declared waits at its port, and its port accepts
-nothing more until it goes on. Checks apply in the order of the table, so a result counts once.
+A tile is open from its first accepted beat until its last flush beat transfers. ``ERR_LIGHT``
+and ``ERR_TILE`` are judged when a result leaves its port's buffer. A result for an open tile
+whose quad has not yet been declared waits at its port, and its port accepts nothing more until
+it goes on. The other checks are made at the merge, in the order of the table, so a result
+counts once. A result that reaches its record after the pixel was released counts in
+``ERR_UNDECLARED``, and one that arrives before counts as unexpected or duplicate, so for a
+late result that meets its pixel's release the counter is free.
 
 Ordering and shared resources
 -----------------------------
@@ -414,7 +420,8 @@ are ignored. Every access takes one beat; a write applies only to byte lanes who
        clears the counter, whatever the data
 
 ``STATUS`` bits 9:8 and the counters see an error or a tile change at most 4 ``core_clk`` cycles
-after it happens.
+after it is decided: when a result leaves its port's buffer, when a raster beat leaves the
+decoder's buffer, or at the merge. Clearing a counter while ``count_en`` is 0 sets it to 0.
 
 AXI4-Lite handshakes: ``axi_awready`` and ``axi_wready`` rise together for one cycle once both
 ``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting, and ``axi_bvalid``

@@ -69,8 +69,10 @@ controller through one register.
    * - ``decl_valid``, ``decl_data``
      - in
      - 1, 144
-     - A raster beat as received. Sent to the slices that own one of the quad's columns, and to
-       every slice when ``last`` is set
+     - A raster beat as received, with the tile's tag. Sent to the slices that own one of the
+       quad's columns, and to every slice when ``last`` is set. A beat with ``group`` set
+       declares nothing and only ends the tile (the decoder sends one for a dropped last
+       beat)
    * - ``decl_credit``
      - out
      - 1
@@ -196,7 +198,9 @@ that leaves R covering E, so a pixel with an empty mask is done only once its re
 written. The release pointer walks the slice's words in order, ``{y, x[4:3]}`` from 0 to 127 of
 one buffer and then of the other, and releases a word when it is declared and done in every
 lane, or undeclared in an ended buffer. Release clears the word's declared and done bits.
-Leaving word 127 clears the buffer's ended flag.
+Word 127 of a buffer is released only once the buffer is ended, and leaving it clears the ended
+flag. Without that rule a slice could release all of its words before a last beat that belongs
+to another slice arrives, and the late flag would then end the buffer's next tile early.
 
 Slice: reducer and return
 -------------------------
