@@ -1,0 +1,1684 @@
+// Self-checking testbench of hac_top against the reference model
+module hac_tb;
+
+  import hac_pkg::*;
+  import hac_model_pkg::*;
+
+  // DUT ports
+  logic          core_clk;
+  logic          core_rst_n;
+  logic [3:0]    res_valid;
+  logic [39:0]   res_data [4];
+  logic [3:0]    res_ready;
+  logic          rast_valid;
+  logic [143:0]  rast_data;
+  logic          rast_ready;
+  logic          tex_in_valid;
+  logic [511:0]  tex_in_data;
+  logic          tex_out_valid;
+  logic [511:0]  tex_out_data;
+  logic          scan_en;
+  logic [7:0]    scan_in;
+  logic [7:0]    scan_out;
+  logic          flush_valid;
+  logic [255:0]  flush_data;
+  logic [14:0]   flush_addr;
+  logic          flush_last;
+  logic          flush_ready;
+  logic          cfg_clk_en;
+  logic          cfg_rst_n;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [11:0]   axi_awaddr;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [31:0]   axi_wdata;
+  logic [3:0]    axi_wstrb;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [1:0]    axi_bresp;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [11:0]   axi_araddr;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+
+  hac_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .res0_valid    (res_valid[0]),
+    .res0_data     (res_data[0]),
+    .res0_ready    (res_ready[0]),
+    .res1_valid    (res_valid[1]),
+    .res1_data     (res_data[1]),
+    .res1_ready    (res_ready[1]),
+    .res2_valid    (res_valid[2]),
+    .res2_data     (res_data[2]),
+    .res2_ready    (res_ready[2]),
+    .res3_valid    (res_valid[3]),
+    .res3_data     (res_data[3]),
+    .res3_ready    (res_ready[3]),
+    .rast_valid    (rast_valid),
+    .rast_data     (rast_data),
+    .rast_ready    (rast_ready),
+    .tex_in_valid  (tex_in_valid),
+    .tex_in_data   (tex_in_data),
+    .tex_out_valid (tex_out_valid),
+    .tex_out_data  (tex_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .flush_valid   (flush_valid),
+    .flush_data    (flush_data),
+    .flush_addr    (flush_addr),
+    .flush_last    (flush_last),
+    .flush_ready   (flush_ready),
+    .cfg_clk_en    (cfg_clk_en),
+    .cfg_rst_n     (cfg_rst_n),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp)
+  );
+
+  // Run settings
+  string test_name;
+  int    seed;
+  real   period_ns;
+  int    cycle_limit;
+  int    verbose;
+
+  hac_model model;
+
+  // Random numbers
+  int unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // Cycle state
+  int cycle;
+  int cfg_cycle;
+  bit cfg_edge;
+  bit checks_armed;
+
+  // Failures
+  int failures;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Output samples after an edge and before the next
+  logic [4:0]   core_ready_after;
+  logic [4:0]   core_ready_before;
+  logic [272:0] flush_after;
+  logic [272:0] flush_before;
+  logic [513:0] tex_after;
+  logic [513:0] tex_before;
+  logic [40:0]  axi_after;
+  logic [40:0]  axi_before;
+
+  function automatic logic [4:0] core_readies();
+    return {res_ready, rast_ready};
+  endfunction
+
+  function automatic logic [272:0] flush_outputs();
+    return {flush_valid, flush_data, flush_addr, flush_last};
+  endfunction
+
+  function automatic logic [40:0] axi_outputs();
+    return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+  endfunction
+
+  // Reset pins and their phases, counted in edges of each reset's own clock
+  logic core_pin_next;
+  logic cfg_pin_next;
+  int   core_fall_edge;
+  int   core_rise_edge;
+  int   cfg_fall_edge;
+  int   cfg_rise_edge;
+  int   core_quiet_edge;
+  bit   core_quiet;
+  int   cfg_abort_edge;
+  bit   cfg_quiet;
+  logic [39:0] reset_access_result;
+  bit   reset_access_pending;
+
+  // Texture source and its history
+  int           tex_percent;
+  bit           tex_script [$];
+  logic         tex_valid_history [4];
+  logic [511:0] tex_data_history [4];
+  logic [511:0] tex_last_beat;
+  bit           tex_last_known;
+  int           tex_beats_checked;
+
+  // Raster source
+  typedef struct {
+    logic [143:0] data;
+    int           gap;
+  } raster_item_t;
+
+  raster_item_t raster_queue [$];
+  int beats_queued;
+  int beats_accepted;
+  int last_raster_cycle;
+  int bench_next_buffer;
+
+  // Ray unit
+  typedef struct {
+    logic [39:0] data;
+    int          beat;
+    int          gap;
+  } ray_item_t;
+
+  ray_item_t ray_queue [$];
+  int ray_percent;
+  int last_launch_cycle;
+  int offered_cycle [4];
+  bit port_blocked [4];
+  int port_extra [4];
+  longint wait_sum;
+  int wait_count;
+  int wait_max;
+
+  // Tile memory side
+  int flush_percent;
+  int flush_hold_until;
+  int tile_done_cycle [$];
+  int last_result_cycle [2][1024];
+  longint flush_latency_sum;
+  int flush_latency_count;
+  int flush_latency_max;
+  int tile_first_beat_cycle;
+  int beat_cycle [512];
+  int results_accepted;
+  int last_progress_cycle;
+  int idle_empty;
+  int idle_beat;
+  int idle_other;
+
+  // Tile generation
+  localparam int MASK_BALANCED = 0;
+  localparam int MASK_MIXED    = 1;
+  localparam int MASK_FULL     = 2;
+  localparam int MASK_SPARSE   = 3;
+
+  localparam int HITS_MIXED = 0;
+  localparam int HITS_ALL   = 1;
+  localparam int HITS_NONE  = 2;
+
+  localparam int DISTANCE_MIXED = 0;
+  localparam int DISTANCE_FAR   = 1;
+  localparam int DISTANCE_NEAR  = 2;
+
+  int  mask_style;
+  int  hit_style;
+  int  distance_style;
+  int  skip_percent;
+  int  shuffle_window;
+  int  raster_gap;
+  int  last_quad_limit;
+  bit  early_results;
+  bit  inject_errors;
+  int  tiles_to_feed;
+  int  tiles_generated;
+  int  hold_cycles;
+
+  // AXI4-Lite master
+  typedef struct {
+    bit          do_read;
+    bit          do_write;
+    logic [11:0] read_address;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0]  strobe;
+    int          write_data_delay;
+    int          ready_percent;
+    bit          check;
+    int          label;
+  } axi_op_t;
+
+  typedef struct {
+    int          label;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          read_edge;
+    int          write_edge;
+  } axi_result_t;
+
+  axi_op_t     axi_queue [$];
+  axi_result_t axi_results [$];
+  axi_op_t     axi_op;
+  bit          axi_active;
+  bit          ar_pending;
+  bit          aw_pending;
+  bit          w_pending;
+  bit          r_waiting;
+  bit          b_waiting;
+  int          w_delay_left;
+  int          aw_delay_left;
+  bit          r_hold;
+  logic [33:0] r_hold_value;
+  bit          b_hold;
+  logic [1:0]  b_hold_value;
+  int          ar_edge;
+  int          aw_edge;
+  logic [31:0] r_expected;
+  logic [1:0]  r_expected_response;
+  logic [1:0]  b_expected_response;
+  int          r_history_from;
+  logic [31:0] r_got;
+  logic [1:0]  r_got_response;
+  bit          r_done;
+  bit          b_done;
+  int          axi_reads_done;
+  int          axi_writes_done;
+  logic [1:0]  open_history [64];
+
+  // Clock
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // Result and raster fields
+  function automatic logic [39:0] make_result(int x, int y, int light, int sample, bit hit,
+                                              logic [15:0] distance, logic [5:0] tag);
+    logic [39:0] data;
+    data = '0;
+    data[RES_X +: 5] = 5'(x);
+    data[RES_Y +: 5] = 5'(y);
+    data[RES_LIGHT +: 3] = 3'(light);
+    data[RES_SAMPLE +: 3] = 3'(sample);
+    data[RES_HIT] = hit;
+    data[RES_DIST +: 16] = hit ? distance : 16'(random32());
+    data[RES_TAG +: 6] = tag;
+    data[39] = random32() & 1;
+    return data;
+  endfunction
+
+  function automatic logic [143:0] make_beat(int quad, logic [5:0] tag, bit last, bit group);
+    logic [143:0] data;
+    data = '0;
+    data[RAST_QX +: 8] = 8'(quad);
+    data[RAST_TAG +: 6] = tag;
+    data[RAST_LAST] = last;
+    data[RAST_GROUP] = group;
+    return data;
+  endfunction
+
+  function automatic logic [15:0] random_distance();
+    int pick = random_below(100);
+    logic [15:0] code;
+    code = {1'b0, 5'(8 + random_below(16)), 10'(random32())};
+    if (distance_style == DISTANCE_FAR) begin
+      if (pick < 20) code = 16'h7C00;
+      else if (pick < 30) code = {6'b011111, 1'b1, 9'(random32())};
+      else code = {1'b0, 5'(24 + random_below(7)), 10'(random32())};
+    end else if (distance_style == DISTANCE_NEAR) begin
+      code = {1'b0, 5'(random_below(14)), 10'(random32())};
+    end else begin
+      if (pick < 2) code = 16'h7C00;
+      else if (pick < 3) code = {6'b011111, 1'b1, 9'(random32())};
+      else if (pick < 6) code = {6'b0, 10'(random32())};
+      else if (pick < 12) code = {1'b0, 5'(24 + random_below(7)), 10'(random32())};
+    end
+    if (chance(10)) code[15] = 1'b1;
+    return code;
+  endfunction
+
+  function automatic logic [7:0] random_mask(int count);
+    logic [7:0] mask = '0;
+    while ($countones(mask) < count) mask[random_below(8)] = 1'b1;
+    return mask;
+  endfunction
+
+  // Sample counts of the four lights; every balanced pixel has sixteen
+  function automatic void pixel_masks(output logic [7:0] masks [4]);
+    int counts [4];
+    int pick;
+    case (mask_style)
+      MASK_BALANCED: begin
+        pick = random_below(100);
+        counts = '{4, 4, 4, 4};
+        if (pick >= 70 && pick < 80) counts = '{2, 6, 4, 4};
+        else if (pick >= 80 && pick < 85) counts = '{0, 8, 4, 4};
+        else if (pick >= 85 && pick < 95) counts = '{3, 5, 3, 5};
+        else if (pick >= 95) counts = '{1, 7, 4, 4};
+        for (int i = 3; i > 0; i--) begin
+          int j = random_below(i + 1);
+          int swap = counts[i];
+          counts[i] = counts[j];
+          counts[j] = swap;
+        end
+        foreach (masks[l]) masks[l] = random_mask(counts[l]);
+      end
+      MASK_FULL: foreach (masks[l]) masks[l] = 8'hFF;
+      MASK_SPARSE: foreach (masks[l]) masks[l] = chance(50) ? 8'h00 : random_mask(1 + random_below(8));
+      default: foreach (masks[l]) masks[l] = chance(20) ? 8'h00 : random_mask(random_below(9));
+    endcase
+  endfunction
+
+  function automatic int hit_percent_of_pixel();
+    int pick;
+    if (hit_style == HITS_ALL) return 100;
+    if (hit_style == HITS_NONE) return 0;
+    pick = random_below(100);
+    if (pick < 30) return 0;
+    if (pick < 50) return 100;
+    return 50;
+  endfunction
+
+  function automatic logic [5:0] new_tag(int buffer);
+    return {5'(random32()), 1'(buffer)};
+  endfunction
+
+  function automatic void push_beat(logic [143:0] data, int gap);
+    raster_item_t item;
+    item.data = data;
+    item.gap = gap;
+    raster_queue.push_back(item);
+    beats_queued++;
+  endfunction
+
+  // Reorder within blocks of a window, so that results leave out of order but no result
+  // drifts far, which would stretch the tail of its tile
+  function automatic void shuffle(ref ray_item_t items [$], input int window);
+    if (window <= 1) return;
+    for (int start = 0; start < items.size(); start += window) begin
+      int span = (items.size() - start < window) ? items.size() - start : window;
+      for (int i = span - 1; i > 0; i--) begin
+        int j = random_below(i + 1);
+        ray_item_t swap = items[start + i];
+        items[start + i] = items[start + j];
+        items[start + j] = swap;
+      end
+    end
+  endfunction
+
+  // One tile: its raster beats, and its results in launch order
+  function automatic void add_tile();
+    int buffer = bench_next_buffer;
+    logic [5:0] tag = new_tag(buffer);
+    int quads [$];
+    int first_beat;
+    int quad_beat [256];
+    ray_item_t items [$];
+    ray_item_t front [$];
+    ray_item_t back [$];
+    logic [7:0] tile_masks [256][4][4];
+    int victims;
+
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+
+    for (int q = 0; q < 256 && q <= last_quad_limit; q++) begin
+      if (q == 0 || !chance(skip_percent)) quads.push_back(q);
+    end
+
+    // Raster errors ahead of the tile and inside it
+    if (inject_errors) begin
+      push_beat(make_beat(random_below(256), new_tag(1 - buffer), 1'b0, 1'b0), 0);
+    end
+
+    first_beat = beats_queued;
+    foreach (quads[i]) begin
+      logic [143:0] beat;
+      bit last = (i == quads.size() - 1) && !inject_errors;
+      beat = make_beat(quads[i], tag, last, 1'b0);
+      for (int p = 0; p < 4; p++) begin
+        logic [7:0] masks [4];
+        pixel_masks(masks);
+        for (int l = 0; l < 4; l++) begin
+          tile_masks[quads[i]][p][l] = masks[l];
+          beat[RAST_MASK + 8 * (4 * p + l) +: 8] = masks[l];
+        end
+      end
+      quad_beat[quads[i]] = beats_queued;
+      push_beat(beat, (i == 0) ? 0 : raster_gap);
+      if (inject_errors && i == 2) begin
+        push_beat(make_beat(quads[1], tag, 1'b0, 1'b0), 0);
+        push_beat(make_beat(quads[2] + 1 < 256 ? quads[2] + 1 : quads[2], tag, 1'b0, 1'b1), 0);
+      end
+    end
+    if (inject_errors) begin
+      push_beat(make_beat(quads[quads.size() - 1], tag, 1'b1, 1'b0), 0);
+    end
+
+    // Results of every declared sample
+    foreach (quads[i]) begin
+      int q = quads[i];
+      for (int p = 0; p < 4; p++) begin
+        int x = 2 * (q % 16) + p % 2;
+        int y = 2 * (q / 16) + p / 2;
+        int percent = hit_percent_of_pixel();
+        for (int l = 0; l < LIGHTS; l++) begin
+          for (int s = 0; s < 8; s++) begin
+            if (tile_masks[q][p][l][s]) begin
+              ray_item_t item;
+              item.data = make_result(x, y, l, s, chance(percent), random_distance(), tag);
+              item.beat = early_results ? first_beat : quad_beat[q];
+              item.gap = 0;
+              items.push_back(item);
+            end
+          end
+        end
+      end
+    end
+    shuffle(items, shuffle_window);
+
+    // Dropped results, each kept apart from the completion of its pixel
+    if (inject_errors) begin
+      victims = 0;
+      foreach (quads[i]) begin
+        int q = quads[i];
+        int p = random_below(4);
+        int l = random_below(LIGHTS);
+        int x = 2 * (q % 16) + p % 2;
+        int y = 2 * (q / 16) + p / 2;
+        logic [7:0] mask = tile_masks[q][p][l];
+        ray_item_t item;
+        int pixel_samples = 0;
+        for (int k = 0; k < LIGHTS; k++) pixel_samples += $countones(tile_masks[q][p][k]);
+        if (i % 16 != 3 || i + 1 >= quads.size() || pixel_samples < 2) continue;
+        item.beat = quad_beat[q];
+        item.gap = 0;
+        case (victims % 3)
+          0: if (mask != 8'hFF) begin
+            int s;
+            do s = random_below(8); while (mask[s]);
+            item.data = make_result(x, y, l, s, 1'b1, random_distance(), tag);
+            front.push_back(item);
+          end
+          1: if ($countones(mask) >= 2) begin
+            int s;
+            do s = random_below(8); while (!mask[s]);
+            item.data = make_result(x, y, l, s, 1'b1, random_distance(), tag);
+            front.push_back(item);
+            front.push_back(item);
+            foreach (items[k]) begin
+              if (items[k].data[RES_X +: 16] == item.data[RES_X +: 16]) begin
+                items.delete(k);
+                break;
+              end
+            end
+          end
+          default: begin
+            item.data = make_result(x, y, 4 + random_below(4), random_below(8), 1'b0, 16'h0, tag);
+            front.push_back(item);
+            item.data = make_result(x, y, 0, 0, 1'b0, 16'h0, tag ^ 6'b000010);
+            front.push_back(item);
+          end
+        endcase
+        victims++;
+
+        // The victim pixel's own results go last, after a pause
+        for (int k = items.size() - 1; k >= 0; k--) begin
+          if (items[k].data[RES_X +: 10] == {5'(y), 5'(x)}) begin
+            back.push_front(items[k]);
+            items.delete(k);
+          end
+        end
+      end
+
+      // A result for a skipped quad, after a later quad is declared
+      foreach (quads[i]) begin
+        if (i > 0 && quads[i] > quads[i - 1] + 1) begin
+          int q = quads[i - 1] + 1;
+          ray_item_t item;
+          item.data = make_result(2 * (q % 16), 2 * (q / 16), random_below(LIGHTS), random_below(8),
+                                  1'b1, random_distance(), tag);
+          item.beat = quad_beat[quads[i]];
+          item.gap = 0;
+          front.push_back(item);
+          break;
+        end
+      end
+      if (back.size() != 0) back[0].gap = 100;
+    end
+
+    // Keep the tile open, with a result for a tile that is not open ahead of the last one
+    if (hold_cycles > 0 && items.size() != 0) begin
+      ray_item_t stale;
+      stale = items[items.size() - 1];
+      stale.data[RES_TAG +: 6] = tag ^ 6'b000100;
+      stale.gap = hold_cycles / 2;
+      items[items.size() - 1].gap = hold_cycles / 2;
+      items.insert(items.size() - 1, stale);
+    end
+
+    foreach (front[k]) ray_queue.push_back(front[k]);
+    foreach (items[k]) ray_queue.push_back(items[k]);
+    foreach (back[k]) ray_queue.push_back(back[k]);
+  endfunction
+
+  // Register access helpers
+  function automatic void axi_read(logic [11:0] address, int label = 0, bit check = 1,
+                                   int ready_percent = 100);
+    axi_op_t op;
+    op = '{default: 0};
+    op.do_read = 1;
+    op.read_address = address;
+    op.check = check;
+    op.label = label;
+    op.ready_percent = ready_percent;
+    axi_queue.push_back(op);
+  endfunction
+
+  function automatic void axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                    int label = 0, int data_delay = 0, int ready_percent = 100);
+    axi_op_t op;
+    op = '{default: 0};
+    op.do_write = 1;
+    op.write_address = address;
+    op.write_data = data;
+    op.strobe = strobe;
+    op.write_data_delay = data_delay;
+    op.label = label;
+    op.check = 1;
+    op.ready_percent = ready_percent;
+    axi_queue.push_back(op);
+  endfunction
+
+  // A read and a write offered in the same cfg_clk cycle
+  function automatic void axi_read_write(logic [11:0] read_address, logic [11:0] write_address,
+                                         logic [31:0] data, logic [3:0] strobe, int label,
+                                         bit check = 1);
+    axi_op_t op;
+    op = '{default: 0};
+    op.do_read = 1;
+    op.do_write = 1;
+    op.read_address = read_address;
+    op.write_address = write_address;
+    op.write_data = data;
+    op.strobe = strobe;
+    op.check = check;
+    op.label = label;
+    op.ready_percent = 100;
+    axi_queue.push_back(op);
+  endfunction
+
+  function automatic bit axi_idle();
+    return axi_queue.size() == 0 && !axi_active;
+  endfunction
+
+  function automatic bit find_result(int label, output axi_result_t found);
+    foreach (axi_results[i]) begin
+      if (axi_results[i].label == label) begin
+        found = axi_results[i];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Read data against the model; STATUS bits 9:8 follow tile changes a few cycles late
+  function automatic void check_read(logic [11:0] address, logic [31:0] got, logic [1:0] response);
+    bit matched;
+    if (response !== r_expected_response) begin
+      fail($sformatf("read of %h: response %b, expected %b", address, response, r_expected_response));
+      return;
+    end
+    if (address[11:2] != 2) begin
+      if (got !== r_expected) fail($sformatf("read of %h: %h, expected %h", address, got, r_expected));
+      return;
+    end
+    if ({got[31:10], got[7:0]} !== {r_expected[31:10], r_expected[7:0]}) begin
+      fail($sformatf("STATUS read %h, expected %h in bits other than 9:8", got, r_expected));
+    end
+    matched = 0;
+    for (int c = r_history_from; c <= cycle; c++) begin
+      if (c >= 0 && open_history[c % 64] === got[9:8]) matched = 1;
+    end
+    if (!matched) fail($sformatf("STATUS bits 9:8 read %b, no tile state of cycles %0d to %0d",
+                                 got[9:8], r_history_from, cycle));
+  endfunction
+
+  // Handshakes at a cfg_clk edge, from the samples before it
+  function automatic void axi_edge();
+    logic b_awready = axi_before[40];
+    logic b_wready = axi_before[39];
+    logic b_bvalid = axi_before[38];
+    logic [1:0] b_bresp = axi_before[37:36];
+    logic b_arready = axi_before[35];
+    logic b_rvalid = axi_before[34];
+    logic [31:0] b_rdata = axi_before[33:2];
+    logic [1:0] b_rresp = axi_before[1:0];
+    begin
+      if (checks_armed && !cfg_quiet && (cfg_rise_edge < 0 || cfg_rise_edge >= 5)) begin
+        if (b_awready !== b_wready) fail("axi_awready and axi_wready differ");
+        if (b_awready === 1'b1 && !(axi_awvalid && axi_wvalid)) fail("axi_awready without both valids");
+        if (b_arready === 1'b1 && !axi_arvalid) fail("axi_arready without axi_arvalid");
+        if (b_arready === 1'b1 && b_rvalid === 1'b1) fail("axi_arready while read data waits");
+        if (b_awready === 1'b1 && b_bvalid === 1'b1) fail("axi_awready while a write response waits");
+        if (b_bvalid === 1'b1 && !b_waiting) fail("axi_bvalid with no write outstanding");
+        if (b_rvalid === 1'b1 && !r_waiting) fail("axi_rvalid with no read outstanding");
+        if (b_waiting && !b_done && aw_edge == cfg_cycle - 1 && b_bvalid !== 1'b1)
+          fail("axi_bvalid did not follow the write in the next cycle");
+        if (r_waiting && !r_done && ar_edge == cfg_cycle - 1 && b_rvalid !== 1'b1)
+          fail("axi_rvalid did not follow the read in the next cycle");
+      end
+    end
+
+    if (checks_armed && !cfg_quiet) begin
+      if (r_hold && (b_rvalid !== 1'b1 || {b_rdata, b_rresp} !== r_hold_value))
+        fail("read response not held until axi_rready");
+      if (b_hold && (b_bvalid !== 1'b1 || b_bresp !== b_hold_value))
+        fail("write response not held until axi_bready");
+    end
+    r_hold = !cfg_quiet && b_rvalid === 1'b1 && !axi_rready;
+    r_hold_value = {b_rdata, b_rresp};
+    b_hold = !cfg_quiet && b_bvalid === 1'b1 && !axi_bready;
+    b_hold_value = b_bresp;
+
+    if (!axi_active) return;
+
+    // Read before write, so that a read in the same cycle sees the old value
+    if (ar_pending && b_arready === 1'b1) begin
+      ar_pending = 0;
+      r_waiting = 1;
+      ar_edge = cfg_cycle;
+      r_history_from = cycle - 10;
+      r_expected_response = model.read(axi_op.read_address, r_expected);
+    end
+    if (aw_pending && w_pending && b_awready === 1'b1 && b_wready === 1'b1) begin
+      aw_pending = 0;
+      w_pending = 0;
+      b_waiting = 1;
+      aw_edge = cfg_cycle;
+      b_expected_response = model.write(axi_op.write_address, axi_op.write_data, axi_op.strobe);
+    end
+    if (r_waiting && !r_done && axi_rready && b_rvalid === 1'b1) begin
+      r_done = 1;
+      r_got = b_rdata;
+      r_got_response = b_rresp;
+      if (axi_op.check && !cfg_quiet) check_read(axi_op.read_address, b_rdata, b_rresp);
+      axi_reads_done++;
+      last_progress_cycle = cycle;
+    end
+    if (b_waiting && !b_done && axi_bready && b_bvalid === 1'b1) begin
+      b_done = 1;
+      if (axi_op.check && !cfg_quiet && b_bresp !== b_expected_response)
+        fail($sformatf("write of %h: response %b, expected %b", axi_op.write_address, b_bresp,
+                       b_expected_response));
+      axi_writes_done++;
+      last_progress_cycle = cycle;
+    end
+    if ((!axi_op.do_read || r_done) && (!axi_op.do_write || b_done) && !ar_pending && !aw_pending) begin
+      axi_result_t result;
+      result.label = axi_op.label;
+      result.data = r_got;
+      result.response = axi_op.do_read ? r_got_response : 2'b00;
+      result.read_edge = axi_op.do_read ? ar_edge : -1;
+      result.write_edge = axi_op.do_write ? aw_edge : -1;
+      if (axi_op.label != 0) axi_results.push_back(result);
+      axi_active = 0;
+      r_waiting = 0;
+      b_waiting = 0;
+    end
+  endfunction
+
+  // Master outputs after a cfg_clk edge
+  function automatic void axi_drive();
+    if (cfg_quiet) begin
+      if (cfg_abort_edge > 0) begin
+        cfg_abort_edge--;
+      end else begin
+        axi_arvalid = 0;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        axi_bready = 0;
+        axi_rready = 0;
+        axi_active = 0;
+        ar_pending = 0;
+        aw_pending = 0;
+        w_pending = 0;
+        r_waiting = 0;
+        b_waiting = 0;
+      end
+      return;
+    end
+    if (!axi_active && axi_queue.size() != 0) begin
+      axi_op = axi_queue.pop_front();
+      axi_active = 1;
+      ar_pending = axi_op.do_read;
+      aw_pending = axi_op.do_write;
+      w_pending = axi_op.do_write;
+      r_done = 0;
+      b_done = 0;
+      r_waiting = 0;
+      b_waiting = 0;
+      r_got = '0;
+      r_got_response = '0;
+      aw_delay_left = axi_op.write_data_delay < 0 ? -axi_op.write_data_delay : 0;
+      w_delay_left = axi_op.write_data_delay > 0 ? axi_op.write_data_delay : 0;
+    end else if (axi_active) begin
+      if (aw_delay_left > 0) aw_delay_left--;
+      if (w_delay_left > 0) w_delay_left--;
+      axi_araddr = axi_op.read_address;
+      axi_awaddr = axi_op.write_address;
+      axi_wdata = axi_op.write_data;
+      axi_wstrb = axi_op.strobe;
+    end
+    axi_arvalid = axi_active && ar_pending;
+    axi_awvalid = axi_active && aw_pending && aw_delay_left == 0;
+    axi_wvalid = axi_active && w_pending && w_delay_left == 0;
+    axi_rready = axi_active && chance(axi_op.ready_percent);
+    axi_bready = axi_active && chance(axi_op.ready_percent);
+    if (!axi_active) begin
+      axi_araddr = 12'(random32());
+      axi_awaddr = 12'(random32());
+      axi_wdata = random32();
+      axi_wstrb = 4'(random32());
+    end
+  endfunction
+
+  // Texture bus, two cycles late
+  function automatic void texture_check();
+    int from = (cycle + 2) % 4;
+    logic want_valid = tex_valid_history[from];
+    if (cycle < 3) return;
+    if (tex_before[513] !== want_valid) begin
+      fail($sformatf("tex_out_valid %b, tex_in_valid two cycles earlier %b", tex_before[513], want_valid));
+      return;
+    end
+    if (want_valid) begin
+      tex_last_beat = tex_data_history[from];
+      tex_last_known = 1;
+    end
+    if (tex_last_known && tex_before[511:0] !== tex_last_beat) begin
+      fail($sformatf("tex_out_data does not %s", want_valid ? "match the beat two cycles earlier"
+                                                           : "hold the last beat"));
+    end
+    tex_beats_checked += want_valid;
+  endfunction
+
+  function automatic void texture_drive();
+    if (tex_script.size() != 0) tex_in_valid = tex_script.pop_front();
+    else tex_in_valid = chance(tex_percent);
+    for (int i = 0; i < 16; i++) tex_in_data[32 * i +: 32] = random32();
+    tex_valid_history[cycle % 4] = tex_in_valid;
+    tex_data_history[cycle % 4] = tex_in_data;
+  endfunction
+
+  // Core-side handshakes at an edge
+  function automatic void core_edge();
+    logic b_rast_ready = core_ready_before[0];
+    logic [3:0] b_res_ready = core_ready_before[4:1];
+    logic b_flush_valid = flush_before[272];
+
+    // Raster beats first, so that a beat and its buffer's last flush beat in one edge are caught
+    if (rast_valid && b_rast_ready === 1'b1) begin
+      int before_waiting = model.waiting[0].size() + model.waiting[1].size();
+      int started = model.tiles_started;
+      if (!model.raster(rast_data)) fail(model.message);
+      if (model.tiles_started != started) begin
+        foreach (last_result_cycle[model.declaring_buffer][p]) last_result_cycle[model.declaring_buffer][p] = -1;
+      end
+      beats_accepted++;
+      last_raster_cycle = cycle;
+      last_progress_cycle = cycle;
+      if (verbose < 0) $display("cycle %0d raster beat %h", cycle, rast_data[15:0]);
+      raster_queue.pop_front();
+      rast_valid = 0;
+      if (model.waiting[0].size() + model.waiting[1].size() < before_waiting) begin
+        foreach (port_blocked[p]) port_blocked[p] = 0;
+      end
+    end
+
+    if (b_flush_valid === 1'b1 && flush_ready) begin
+      int beat = model.flush_beat;
+      int buffer = model.flush_order.size() != 0 ? model.flush_order[0] : 0;
+      int completed = model.tiles_completed;
+      int y = beat / 16;
+      int latest;
+      if (!model.flush(flush_before[271:16], flush_before[15:1], flush_before[0])) fail(model.message);
+      latest = last_result_cycle[buffer][32 * y + 2 * (beat % 16)];
+      if (last_result_cycle[buffer][32 * y + 2 * (beat % 16) + 1] > latest)
+        latest = last_result_cycle[buffer][32 * y + 2 * (beat % 16) + 1];
+      if (latest >= 0) begin
+        flush_latency_sum += cycle - latest;
+        flush_latency_count++;
+        if (cycle - latest > flush_latency_max) flush_latency_max = cycle - latest;
+      end
+      if (beat == 0) tile_first_beat_cycle = cycle;
+      beat_cycle[beat] = cycle;
+      last_progress_cycle = cycle;
+      if (model.tiles_completed != completed) tile_done_cycle.push_back(cycle);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (res_valid[p] && b_res_ready[p] === 1'b1) begin
+        int before_waiting = model.waiting[0].size() + model.waiting[1].size();
+        int buffer = res_data[p][RES_TAG];
+        int wait_cycles = cycle - offered_cycle[p] - 1;
+        if (port_blocked[p]) begin
+          port_extra[p]++;
+          if (port_extra[p] > 1) fail($sformatf("port %0d took a second result behind one waiting for its quad", p));
+        end
+        model.result(res_data[p]);
+        if (model.waiting[0].size() + model.waiting[1].size() > before_waiting) begin
+          port_blocked[p] = 1;
+          port_extra[p] = 0;
+        end
+        last_result_cycle[buffer][32 * res_data[p][RES_Y +: 5] + res_data[p][RES_X +: 5]] = cycle;
+        results_accepted++;
+        last_progress_cycle = cycle;
+        if (verbose < 0) $display("cycle %0d port %0d result %h", cycle, p, res_data[p]);
+        wait_sum += wait_cycles;
+        wait_count++;
+        if (wait_cycles > wait_max) wait_max = wait_cycles;
+        res_valid[p] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void clear_core_traffic();
+    raster_queue.delete();
+    ray_queue.delete();
+    rast_valid = 0;
+    res_valid = '0;
+    beats_accepted = beats_queued;
+    bench_next_buffer = 0;
+    foreach (port_blocked[p]) port_blocked[p] = 0;
+  endfunction
+
+  function automatic void core_drive();
+    int start;
+    if (tiles_to_feed > 0 && raster_queue.size() < 32 && ray_queue.size() < 40000 && !core_quiet
+        && core_rst_n === 1'b1) begin
+      tiles_to_feed--;
+      add_tile();
+    end
+
+    if (core_quiet || core_rst_n !== 1'b1) begin
+      rast_valid = 0;
+      res_valid = '0;
+    end else begin
+      // Raster
+      if (!rast_valid && raster_queue.size() != 0 && cycle > last_raster_cycle + raster_queue[0].gap) begin
+        rast_valid = 1;
+        rast_data = raster_queue[0].data;
+      end
+      if (!rast_valid) rast_data = {144{1'b1}} ^ 144'(random32());
+
+      // Results, a port at a time from a random start
+      if (reset_access_pending) begin
+        res_valid[0] = 1;
+        res_data[0] = reset_access_result;
+        offered_cycle[0] = cycle;
+        reset_access_pending = 0;
+      end
+      start = random_below(4);
+      for (int i = 0; i < 4; i++) begin
+        int p = (start + i) % 4;
+        if (!res_valid[p] && ray_queue.size() != 0 && chance(ray_percent)
+            && (ray_queue[0].beat < beats_accepted)
+            && cycle >= last_launch_cycle + ray_queue[0].gap) begin
+          ray_item_t item = ray_queue.pop_front();
+          res_valid[p] = 1;
+          res_data[p] = item.data;
+          offered_cycle[p] = cycle;
+          last_launch_cycle = cycle;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (!res_valid[p]) begin
+          res_data[p] = {random32(), 8'(random32())};
+          if (ray_queue.size() == 0) idle_empty++;
+          else if (ray_queue[0].beat >= beats_accepted) idle_beat++;
+          else idle_other++;
+        end
+      end
+    end
+
+    if (flush_hold_until > cycle) flush_ready = 0;
+    else flush_ready = chance(flush_percent);
+
+  endfunction
+
+  // Reset phases
+  function automatic void reset_edge_checks();
+    begin
+      bit readies_low = (core_fall_edge >= 3) || (core_rise_edge >= 0 && core_rise_edge < 8);
+      bit flush_low = (core_fall_edge >= 5) || (core_rise_edge >= 0 && core_rise_edge <= 4);
+      if (checks_armed && readies_low && core_ready_after !== '0)
+        fail($sformatf("core readies %b in reset (%0d edges after fall, %0d after rise)",
+                       core_ready_after, core_fall_edge, core_rise_edge));
+      if (checks_armed && flush_low && flush_after[272] !== 1'b0)
+        fail("flush_valid high while the core logic is in reset");
+    end
+    if (cfg_edge) begin
+      bit readies_low = (cfg_fall_edge >= 3) || (cfg_rise_edge >= 0 && cfg_rise_edge < 5);
+      bit responses_low = (cfg_fall_edge >= 5) || (cfg_rise_edge >= 0 && cfg_rise_edge < 5);
+      if (checks_armed && readies_low && {axi_after[40:39], axi_after[35]} !== '0)
+        fail($sformatf("AXI readies %b in reset (%0d cfg edges after fall, %0d after rise)",
+                       {axi_after[40:39], axi_after[35]}, cfg_fall_edge, cfg_rise_edge));
+      if (checks_armed && responses_low && {axi_after[38], axi_after[34]} !== '0)
+        fail("axi_bvalid or axi_rvalid high while the configuration block is in reset");
+    end
+  endfunction
+
+  function automatic void count_reset_edges();
+    if (core_fall_edge >= 0) core_fall_edge++;
+    if (core_rise_edge >= 0) core_rise_edge = (core_rise_edge >= 40) ? -1 : core_rise_edge + 1;
+    if (cfg_edge) begin
+      if (cfg_fall_edge >= 0) cfg_fall_edge++;
+      if (cfg_rise_edge >= 0) cfg_rise_edge = (cfg_rise_edge >= 20) ? -1 : cfg_rise_edge + 1;
+    end
+  endfunction
+
+  // The model follows each domain into reset once its logic is held there
+  function automatic void reset_actions();
+    if (core_fall_edge >= 0 && core_fall_edge == core_quiet_edge) begin
+      core_quiet = 1;
+      clear_core_traffic();
+    end
+    if (core_fall_edge == 5) model.reset_core();
+    if (cfg_edge && cfg_fall_edge == 4) model.reset_config();
+  endfunction
+
+  function automatic void apply_reset_pins();
+    if (core_pin_next !== core_rst_n) begin
+      core_rst_n = core_pin_next;
+      if (!core_pin_next) begin
+        core_fall_edge = 0;
+        core_rise_edge = -1;
+        core_quiet_edge = random_below(4);
+        if (core_quiet_edge == 0) begin
+          core_quiet = 1;
+          clear_core_traffic();
+        end
+      end else begin
+        core_fall_edge = -1;
+        core_rise_edge = 0;
+        core_quiet = 0;
+      end
+    end
+    if (cfg_pin_next !== cfg_rst_n) begin
+      cfg_rst_n = cfg_pin_next;
+      if (!cfg_pin_next) begin
+        cfg_fall_edge = 0;
+        cfg_rise_edge = -1;
+        cfg_quiet = 1;
+        cfg_abort_edge = random_below(3);
+      end else begin
+        cfg_fall_edge = -1;
+        cfg_rise_edge = 0;
+        cfg_quiet = 0;
+      end
+    end
+  endfunction
+
+  // Every core_clk cycle, from just after an edge to just after the next. The tests only wait
+  // for cycle_done, because the simulator inlines a task at every call.
+  event cycle_done;
+
+  task automatic cycle_loop();
+    forever begin
+      #(0.4 * period_ns);
+      apply_reset_pins();
+      #(0.4 * period_ns);
+
+      core_ready_before = core_readies();
+      flush_before = flush_outputs();
+      tex_before = {tex_out_valid, 1'b0, tex_out_data};
+      axi_before = axi_outputs();
+      if (checks_armed) begin
+        if (core_ready_before !== core_ready_after) fail("a core ready changed between clock edges");
+        if (flush_before !== flush_after) fail("a flush output changed between clock edges");
+        if (axi_before !== axi_after) fail("an AXI4-Lite output changed between clock edges");
+        if (tex_before !== tex_after) fail("a texture output changed between clock edges");
+      end
+      texture_check();
+      cfg_edge = cfg_clk_en;
+
+      @(posedge core_clk);
+      cycle++;
+      if (cfg_edge) cfg_cycle++;
+      #(0.1 * period_ns);
+
+      core_ready_after = core_readies();
+      flush_after = flush_outputs();
+      tex_after = {tex_out_valid, 1'b0, tex_out_data};
+      axi_after = axi_outputs();
+      if (checks_armed && !cfg_edge && axi_after !== axi_before)
+        fail("an AXI4-Lite output changed on a core_clk edge without a cfg_clk edge");
+
+      count_reset_edges();
+      reset_edge_checks();
+      if (core_rst_n === 1'b1 || core_fall_edge <= 5) core_edge();
+      if (cfg_edge) axi_edge();
+      reset_actions();
+      open_history[cycle % 64] = {model.open[1], model.open[0]};
+
+      // Next inputs
+      core_drive();
+      texture_drive();
+      if (cfg_edge) axi_drive();
+      cfg_clk_en = ~cfg_clk_en;
+
+      if (cycle - last_progress_cycle > 20000) begin
+        fail("watchdog: no transfer on any port for 20000 cycles");
+        finish_run();
+      end
+      if (cycle > cycle_limit) begin
+        fail($sformatf("watchdog: %0d cycles", cycle_limit));
+        finish_run();
+      end
+      if (failures >= 10) finish_run();
+      if (verbose > 0 && cycle < verbose)
+        $display("cycle %0d feed %0d quiet %0d rst %b%b readies %b rast %b flush %b axi %h queued %0d/%0d", cycle,
+                 tiles_to_feed, core_quiet, core_rst_n, cfg_rst_n, core_ready_after, rast_valid, flush_after[272], axi_after, raster_queue.size(),
+                 ray_queue.size());
+      -> cycle_done;
+    end
+  endtask
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) tick();
+  endtask
+
+  // Wait for the traffic and the register accesses to finish
+  task automatic drain(int limit = 100000);
+    int start = cycle;
+    while (!(raster_queue.size() == 0 && ray_queue.size() == 0 && res_valid == '0 && !rast_valid
+             && model.idle() && model.waiting[0].size() == 0 && model.waiting[1].size() == 0
+             && axi_idle() && tiles_to_feed == 0)) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles (%0d beats, %0d results queued, %0d tiles open)",
+                       limit, raster_queue.size(), ray_queue.size(), model.flush_order.size()));
+        finish_run();
+      end
+    end
+    ticks(64);
+  endtask
+
+  task automatic wait_axi(int limit = 2000);
+    int start = cycle;
+    while (!axi_idle()) begin
+      tick();
+      if (cycle - start > limit) begin
+        fail("AXI4-Lite access did not complete");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Every register against the model
+  task automatic check_registers();
+    drain();
+    for (int a = 0; a <= 12'h24; a += 4) axi_read(12'(a));
+    axi_read(12'h028);
+    wait_axi();
+  endtask
+
+  task automatic finish_run();
+    $display("results %0d, flush beats %0d, tiles %0d, texture beats %0d, AXI reads %0d writes %0d",
+             results_accepted, model.beats_flushed, model.tiles_completed, tex_beats_checked,
+             axi_reads_done, axi_writes_done);
+    $display("errors counted: light %0d tile %0d undeclared %0d unexpected %0d duplicate %0d raster %0d",
+             model.errors_total[0], model.errors_total[1], model.errors_total[2],
+             model.errors_total[3], model.errors_total[4], model.errors_total[5]);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", failures);
+    $finish;
+  endtask
+
+  // Tests
+  // Tiles one at a time, each with the settings in force when it is made
+  task automatic queue_tile();
+    tiles_to_feed = 1;
+    while (tiles_to_feed != 0) tick();
+  endtask
+
+  task automatic set_style(int masks, int hits, int distances, int skips, int window);
+    mask_style = masks;
+    hit_style = hits;
+    distance_style = distances;
+    skip_percent = skips;
+    shuffle_window = window;
+  endtask
+
+  function automatic void push_result(logic [39:0] data, int beat = -1, int gap = 0);
+    ray_item_t item;
+    item.data = data;
+    item.beat = beat;
+    item.gap = gap;
+    ray_queue.push_back(item);
+  endfunction
+
+  // Sustained load, four samples a pixel and light on average
+  task automatic test_workload();
+    int first;
+    int last;
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 5, 256);
+    queue_tile();
+    queue_tile();
+    set_style(MASK_BALANCED, HITS_MIXED, DISTANCE_MIXED, 0, 256);
+    tiles_to_feed = 7;
+    while (tiles_to_feed != 0 || ray_queue.size() != 0) begin
+      tick();
+      if (cycle % 500 == 0) axi_read(ADDR_STATUS);
+    end
+    drain();
+    if (tile_done_cycle.size() != 9) begin
+      fail($sformatf("%0d tiles completed, expected 9", tile_done_cycle.size()));
+      return;
+    end
+    $display("idle port cycles: no result %0d, quad not declared %0d, other %0d", idle_empty, idle_beat, idle_other);
+    first = tile_done_cycle[3];
+    last = tile_done_cycle[8];
+    $display("FIGURE tile_cycles %0d", (last - first + 2) / 5);
+    $display("FIGURE flush_latency_mean %0d", flush_latency_sum / (flush_latency_count > 0 ? flush_latency_count : 1));
+    $display("FIGURE flush_latency_max %0d", flush_latency_max);
+    $display("FIGURE result_wait_max %0d", wait_max);
+    $display("mean result wait at the ports %0d.%02d cycles",
+             wait_sum / wait_count, (wait_sum * 100 / wait_count) % 100);
+  endtask
+
+  // Random and long flush back-pressure
+  task automatic test_backpressure();
+    int accepted;
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 10, 128);
+    flush_percent = 40;
+    tiles_to_feed = 4;
+    ticks(3000);
+
+    // Everything fills and stops, and then drains with nothing lost
+    flush_hold_until = cycle + 7000;
+    ticks(6000);
+    accepted = results_accepted;
+    ticks(400);
+    if (results_accepted != accepted) fail("results still accepted after a long flush stall");
+    if (ray_queue.size() == 0) fail("the flush stall began with no results left to stop");
+    flush_percent = 15;
+    ticks(3000);
+    flush_percent = 70;
+    drain();
+    if (model.tiles_completed != 4) fail($sformatf("%0d tiles completed, expected 4", model.tiles_completed));
+  endtask
+
+  // Resets of one domain or both in mid-traffic, at the minimum length
+  task automatic test_reset(bit core, bit cfg);
+    int rounds = cfg ? 10 : 4;
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 5, 64);
+    flush_percent = 80;
+    tiles_to_feed = 1000;
+    ticks(200);
+    for (int round = 0; round < rounds; round++) begin
+      // Errors well ahead of the reset, so that each counter has something to keep or lose
+      ray_queue.push_front('{make_result(1, 1, 5, 0, 1'b0, 16'h0, 6'h00), -1, 0});
+      ticks(60 + random_below(cfg ? 100 : 3000));
+      wait_axi();
+      axi_write(ADDR_CONTROL, 0);
+      axi_read(ADDR_COUNTER);
+      wait_axi();
+      ticks(random_below(2));
+
+      // A transfer on the configuration side, with the reset swept over its phases
+      if (round % 2 == 0) axi_write(ADDR_CONTROL, 32'h1, 4'h1, 0, 0, 60);
+      else axi_read(ADDR_COUNTER, 0, 1, 60);
+      while (!axi_active) tick();
+      ticks(round % 10);
+      // Accesses wait from inside the reset, so that each is offered in the first cycle after it
+      if (core) core_pin_next = 0;
+      if (cfg) cfg_pin_next = 0;
+      tick();
+      axi_read(ADDR_CONTROL);
+      axi_read(ADDR_STATUS);
+      ticks(15);
+      reset_access_result = make_result(2, 3, 6, 1, 1'b0, 16'h0, 6'h00);
+      reset_access_pending = core && !cfg;
+      core_pin_next = 1;
+      cfg_pin_next = 1;
+      ticks(31);
+      axi_read(ADDR_COUNTER);
+      wait_axi();
+      if (cfg) ray_queue.push_front('{make_result(4, 4, 7, 2, 1'b0, 16'h0, 6'h00), -1, 0});
+      ticks(60);
+      wait_axi();
+      axi_write(ADDR_CONTROL, 32'h1);
+      axi_read(ADDR_COUNTER);
+      wait_axi();
+    end
+
+    // Two whole tiles after the last reset, one in each buffer
+    tiles_to_feed = 0;
+    drain();
+    tiles_to_feed = 2;
+  endtask
+
+  // Registers and their access rules
+  task automatic test_axi();
+    axi_result_t found;
+    for (int a = 0; a < 12'h40; a += 4) axi_read(12'(a));
+    axi_read(12'h001);
+    axi_read(12'h006);
+    axi_read(12'h00B);
+    axi_read(12'h100);
+    axi_read(12'h800);
+    axi_read(12'hFFC);
+    axi_write(12'h00C, 32'hFFFF_FFFF);
+    axi_write(12'h030, 32'hFFFF_FFFF);
+    axi_write(12'hFFC, 32'hFFFF_FFFF);
+    axi_write(ADDR_ID, 32'h0);
+    axi_read(ADDR_ID);
+    wait_axi();
+
+    // CONTROL with byte strobes and data ahead of or behind the address
+    axi_write(ADDR_CONTROL, 32'h0, 4'b1110);
+    axi_read(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'h0, 4'b0001, 0, 3);
+    axi_read(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'b0001, 0, -3);
+    axi_read(ADDR_CONTROL, 0, 1, 30);
+    axi_write(ADDR_CONTROL + 2, 32'h0, 4'b0001, 0, 0, 20);
+    axi_read(ADDR_CONTROL + 1);
+    axi_write(ADDR_CONTROL, 32'h1, 4'b1111);
+    wait_axi();
+
+    // Errors of three kinds set their bits and counters
+    push_result(make_result(0, 0, 4, 0, 1'b0, 16'h0, 6'h00));
+    push_result(make_result(0, 0, 7, 7, 1'b1, 16'h3C00, 6'h00));
+    push_result(make_result(3, 9, 1, 2, 1'b1, 16'h3C00, 6'h15));
+    push_beat(make_beat(0, 6'h21, 1'b0, 1'b0), 0);
+    ticks(64);
+    for (int a = 12'h008; a <= 12'h024; a += 4) axi_read(12'(a));
+
+    // RW1C only through byte lane 0; bits 9:8 and 6 are not writable
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1110);
+    axi_read(ADDR_STATUS);
+    axi_write(ADDR_STATUS, 32'h0000_0301);
+    axi_read(ADDR_STATUS, 0, 1, 40);
+    axi_write(ADDR_STATUS, 32'h0000_0022);
+    axi_read(ADDR_STATUS);
+
+    // A counter clears only with wstrb[0], whatever the data
+    axi_write(ADDR_COUNTER, 32'h0, 4'b1110);
+    axi_read(ADDR_COUNTER);
+    axi_write(ADDR_COUNTER, 32'h1234_5678, 4'b0001);
+    axi_read(ADDR_COUNTER);
+    wait_axi();
+
+    // Read and write of one register in one cycle
+    axi_read_write(ADDR_CONTROL, ADDR_CONTROL, 32'h0, 4'hF, 101);
+    axi_read(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'h1);
+    push_result(make_result(0, 0, 5, 0, 1'b0, 16'h0, 6'h00));
+    push_result(make_result(0, 0, 1, 0, 1'b0, 16'h0, 6'h22));
+    wait_axi();
+    ticks(64);
+    axi_read_write(ADDR_STATUS, ADDR_STATUS, 32'h3F, 4'h1, 102);
+    axi_read(ADDR_STATUS);
+    axi_read_write(ADDR_COUNTER + 4, ADDR_COUNTER + 4, 32'h0, 4'h1, 103);
+    axi_read(ADDR_COUNTER + 4);
+    axi_read_write(ADDR_ID, 12'h00C, 32'h0, 4'hF, 104);
+    wait_axi();
+    for (int label = 101; label <= 104; label++) begin
+      if (!find_result(label, found)) fail($sformatf("no result for access %0d", label));
+      else if (found.read_edge != found.write_edge)
+        fail($sformatf("read and write of access %0d taken in different cycles (%0d, %0d)",
+                       label, found.read_edge, found.write_edge));
+    end
+
+    // STATUS bits 9:8 while tiles open and close, with slow response readies
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 20, 64);
+    tiles_to_feed = 3;
+    flush_percent = 60;
+    while (tiles_to_feed != 0 || ray_queue.size() != 0 || !model.idle()) begin
+      tick();
+      if (axi_queue.size() == 0) begin
+        if (chance(50)) axi_read(ADDR_STATUS, 0, 1, 50);
+        else axi_write(ADDR_STATUS, 32'h0, 4'h1, 0, 0, 50);
+      end
+    end
+  endtask
+
+  // Dropped results and beats, their counts and sticky bits
+  task automatic test_errors();
+    axi_result_t first_read;
+    axi_result_t second_read;
+    int flood;
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 20, 64);
+    inject_errors = 1;
+    flush_percent = 70;
+    tiles_to_feed = 3;
+    drain();
+    for (int a = 12'h008; a <= 12'h024; a += 4) axi_read(12'(a));
+    wait_axi();
+
+    // Counting off: only the sticky bits move
+    axi_write(ADDR_STATUS, 32'h3F);
+    axi_write(ADDR_CONTROL, 32'h0);
+    wait_axi();
+    queue_tile();
+    drain();
+    for (int a = 12'h004; a <= 12'h024; a += 4) axi_read(12'(a));
+    axi_write(ADDR_CONTROL, 32'h1);
+    wait_axi();
+    inject_errors = 0;
+
+    // A counter cleared, and a STATUS bit cleared, while errors arrive in every cycle
+    axi_write(ADDR_COUNTER, 32'h0);
+    wait_axi();
+    flood = 1200;
+    for (int i = 0; i < flood; i++) push_result(make_result(i % 32, i / 32, 4 + i % 4, i % 8, 1'b0, 16'h0, 6'(i)));
+    ticks(100);
+    axi_read_write(ADDR_COUNTER, ADDR_COUNTER, 32'h0, 4'h1, 201, 0);
+    ticks(50);
+    axi_write(ADDR_STATUS, 32'h1);
+    drain();
+    axi_read(ADDR_COUNTER, 202, 0);
+    axi_read(ADDR_STATUS);
+    wait_axi();
+    if (!find_result(201, first_read) || !find_result(202, second_read)) begin
+      fail("counter reads missing");
+    end else begin
+      if (first_read.read_edge != first_read.write_edge)
+        fail("read and clear of ERR_LIGHT taken in different cycles");
+      if (first_read.data + second_read.data != flood)
+        fail($sformatf("ERR_LIGHT %0d before the clear and %0d after, %0d errors sent",
+                       first_read.data, second_read.data, flood));
+      model.counter[ERR_LIGHT] = second_read.data;
+    end
+
+    // Saturation at 0xFFFF
+    for (int i = 0; i < 65600; i++) push_result(make_result(i % 32, 0, 4 + i % 4, 0, 1'b0, 16'h0, 6'h00));
+    drain();
+  endtask
+
+  // A tile in which one pixel and light gets a burst of eight results
+  function automatic void add_burst_tile(int kind);
+    int buffer = bench_next_buffer;
+    logic [5:0] tag = new_tag(buffer);
+    int quads [$];
+    int beat_of_last;
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+    case (kind)
+      0, 1: quads = '{0};
+      default: quads = '{0, 4, 8, 12};
+    endcase
+    foreach (quads[i]) begin
+      logic [143:0] beat = make_beat(quads[i], tag, i == quads.size() - 1, 1'b0);
+      if (kind == 0) beat[RAST_MASK +: 8] = 8'hFF;
+      if (kind == 1) beat[RAST_MASK +: 8] = 8'h01;
+      if (kind == 2) begin
+        beat[RAST_MASK + 8 * 0 +: 8] = 8'h01;
+        beat[RAST_MASK + 8 * 8 +: 8] = 8'h01;
+      end
+      beat_of_last = beats_queued;
+      push_beat(beat, 0);
+    end
+    if (kind == 0) begin
+      for (int s = 0; s < 8; s++) push_result(make_result(0, 0, 0, s, 1'b1, random_distance(), tag), beat_of_last);
+    end else if (kind == 1) begin
+      push_result(make_result(0, 0, 0, 0, 1'b1, random_distance(), tag), beat_of_last);
+    end else begin
+      foreach (quads[i]) begin
+        push_result(make_result(2 * quads[i], 0, 0, 0, 1'b1, random_distance(), tag), beat_of_last);
+        push_result(make_result(2 * quads[i], 1, 0, 0, 1'b1, random_distance(), tag), beat_of_last);
+      end
+    end
+  endfunction
+
+  task automatic burst_case(int kind, string name);
+    int done = model.tiles_completed;
+    int buffer = bench_next_buffer;
+    add_burst_tile(kind);
+    while (model.tiles_completed == done) tick();
+    if (kind < 2) $display("FIGURE %s %0d", name, tile_first_beat_cycle - last_result_cycle[buffer][0]);
+    else $display("FIGURE %s %0d", name, beat_cycle[16 + 12] - last_result_cycle[buffer][32 + 24]);
+  endtask
+
+  task automatic test_directed();
+    // Texture beats alone, in pairs and in runs, with gaps
+    tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
+                   1, 1, 1, 1, 1, 1, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    tex_percent = 30;
+
+    // Bursts into one lane, against a single result
+    burst_case(1, "single_result_flush_cycles");
+    burst_case(0, "burst_one_record_flush_cycles");
+    burst_case(2, "burst_one_lane_flush_cycles");
+    drain();
+
+    // Partial and empty masks, unshadowed pixels and skipped quads
+    set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 30, 64);
+    queue_tile();
+    set_style(MASK_MIXED, HITS_NONE, DISTANCE_MIXED, 0, 64);
+    last_quad_limit = 0;
+    queue_tile();
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 100, 64);
+    last_quad_limit = 255;
+    queue_tile();
+    drain();
+
+    // Results ahead of their quad wait for it
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 10, 16);
+    early_results = 1;
+    raster_gap = 6;
+    queue_tile();
+    drain();
+    early_results = 0;
+    raster_gap = 0;
+
+    // Same-record results behind declarations of the same slices
+    set_style(MASK_FULL, HITS_MIXED, DISTANCE_MIXED, 0, 1);
+    last_quad_limit = 63;
+    queue_tile();
+    drain();
+
+    // Far and near distances, and duplicates
+    set_style(MASK_FULL, HITS_ALL, DISTANCE_FAR, 0, 32);
+    last_quad_limit = 31;
+    inject_errors = 1;
+    queue_tile();
+    inject_errors = 0;
+    set_style(MASK_MIXED, HITS_ALL, DISTANCE_NEAR, 0, 32);
+    queue_tile();
+    drain();
+    last_quad_limit = 255;
+
+    // Tile N lacks one sample while tile N + 2 waits for its buffer
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 0, 64);
+    hold_cycles = 800;
+    queue_tile();
+    hold_cycles = 0;
+    queue_tile();
+    queue_tile();
+    drain();
+
+    // Empty masks over a record that the tile two earlier filled
+    set_style(MASK_FULL, HITS_ALL, DISTANCE_MIXED, 0, 64);
+    queue_tile();
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 0, 64);
+    queue_tile();
+    set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 0, 64);
+    queue_tile();
+    drain();
+  endtask
+
+  // The design's own assertions hold only once the first reset has acted,
+  // since every run may start from a random state
+  initial begin
+    $assertoff;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 300000;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0) random_state = 1;
+    model = new();
+
+    cycle = 0;
+    cfg_cycle = 0;
+    failures = 0;
+    checks_armed = 0;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    core_pin_next = 0;
+    cfg_pin_next = 0;
+    core_fall_edge = 0;
+    core_rise_edge = -1;
+    cfg_fall_edge = 0;
+    cfg_rise_edge = -1;
+    core_quiet_edge = -1;
+    core_quiet = 1;
+    cfg_quiet = 1;
+    cfg_abort_edge = 0;
+    reset_access_pending = 0;
+    reset_access_result = '0;
+    res_valid = '0;
+    foreach (res_data[p]) res_data[p] = '0;
+    rast_valid = 0;
+    rast_data = '0;
+    tex_in_valid = 0;
+    tex_in_data = '0;
+    tex_percent = 50;
+    tex_last_known = 0;
+    tex_last_beat = '0;
+    tex_beats_checked = 0;
+    foreach (tex_valid_history[i]) tex_valid_history[i] = 0;
+    foreach (tex_data_history[i]) tex_data_history[i] = '0;
+    scan_en = 0;
+    scan_in = '0;
+    flush_ready = 0;
+    flush_percent = 100;
+    flush_hold_until = 0;
+    cfg_clk_en = 1;
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awaddr = '0;
+    axi_araddr = '0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_active = 0;
+    ar_pending = 0;
+    aw_pending = 0;
+    w_pending = 0;
+    r_waiting = 0;
+    b_waiting = 0;
+    r_done = 0;
+    b_done = 0;
+    ar_edge = -10;
+    aw_edge = -10;
+    axi_reads_done = 0;
+    axi_writes_done = 0;
+    foreach (open_history[i]) open_history[i] = '0;
+    beats_queued = 0;
+    beats_accepted = 0;
+    last_raster_cycle = 0;
+    bench_next_buffer = 0;
+    ray_percent = 100;
+    last_launch_cycle = 0;
+    foreach (port_blocked[p]) begin
+      port_blocked[p] = 0;
+      port_extra[p] = 0;
+      offered_cycle[p] = 0;
+    end
+    wait_sum = 0;
+    wait_count = 0;
+    wait_max = 0;
+    foreach (last_result_cycle[b, p]) last_result_cycle[b][p] = -1;
+    flush_latency_sum = 0;
+    flush_latency_count = 0;
+    flush_latency_max = 0;
+    tile_first_beat_cycle = -1;
+    r_hold = 0;
+    b_hold = 0;
+    hold_cycles = 0;
+    results_accepted = 0;
+    last_progress_cycle = 0;
+    idle_empty = 0;
+    idle_beat = 0;
+    idle_other = 0;
+    mask_style = MASK_BALANCED;
+    hit_style = HITS_MIXED;
+    distance_style = DISTANCE_MIXED;
+    skip_percent = 0;
+    shuffle_window = 64;
+    raster_gap = 0;
+    last_quad_limit = 255;
+    early_results = 0;
+    inject_errors = 0;
+    tiles_to_feed = 0;
+    tiles_generated = 0;
+    core_ready_after = '0;
+    flush_after = '0;
+    tex_after = '0;
+    axi_after = '0;
+
+    // Align to the clock, then the first reset from whatever state the block starts in
+    @(posedge core_clk);
+    #(0.1 * period_ns);
+    texture_drive();
+    cfg_clk_en = ~cfg_clk_en;
+    fork
+      cycle_loop();
+    join_none
+    ticks(3);
+    checks_armed = 1;
+    ticks(13);
+    core_pin_next = 1;
+    cfg_pin_next = 1;
+    ticks(24);
+    $asserton;
+
+    case (test_name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "core_reset":   test_reset(1, 0);
+      "cfg_reset":    test_reset(0, 1);
+      "both_reset":   test_reset(1, 1);
+      "axi":          test_axi();
+      "errors":       test_errors();
+      "directed":     test_directed();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_registers();
+    finish_run();
+  end
+
+endmodule
