@@ -128,6 +128,7 @@ module hac_tb;
   int cfg_cycle;
   bit cfg_edge;
   bit checks_armed;
+  bit first_reset_done;
 
   // Failures
   int failures;
@@ -963,7 +964,9 @@ module hac_tb;
       end
     end
 
-    if (flush_hold_until > cycle) flush_ready = 0;
+    // No flush transfer before the first reset has acted, since the flush
+    // register starts from a random state
+    if (!first_reset_done || flush_hold_until > cycle) flush_ready = 0;
     else flush_ready = chance(flush_percent);
 
   endfunction
@@ -1552,6 +1555,7 @@ module hac_tb;
     cfg_cycle = 0;
     failures = 0;
     checks_armed = 0;
+    first_reset_done = 0;
     core_rst_n = 0;
     cfg_rst_n = 0;
     core_pin_next = 0;
@@ -1659,7 +1663,9 @@ module hac_tb;
     join_none
     ticks(3);
     checks_armed = 1;
-    ticks(13);
+    ticks(5);
+    first_reset_done = 1;
+    ticks(8);
     core_pin_next = 1;
     cfg_pin_next = 1;
     ticks(24);

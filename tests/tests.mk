@@ -5,7 +5,7 @@ BENCH_JSON ?= design.json
 BENCH_PERIOD_NS ?= 0.833
 BENCH_THREADS ?= 3
 
-SIM_VERILATOR ?= verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+SIM_VERILATOR ?= verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) --x-initial unique --x-assign unique \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MODDUP
 
 # The kit's cells are modelled in tb/ for runs outside sign-off
