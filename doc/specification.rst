@@ -122,10 +122,12 @@ when its two-entry buffer has room and either a tile is being declared or the ne
 buffer is free. The raster unit therefore can only hand over a beat that the block can finish,
 and a result never waits for a quad that cannot be sent.
 
+A beat that starts a tile opens its buffer with the beat's tag as soon as it is accepted at
+the port, so a result that the ray unit returns in the next cycle already finds its tile open.
 Each beat leaves the buffer when the slices it goes to all have a declaration credit. The
-decoder then records the quad index and, for a last beat, the end of declaration. A beat that
-starts a tile opens its buffer with the beat's tag. The buffer is free again once the packer has
-sent the tile's last flush beat.
+decoder then records the quad index and, for a last beat, the end of declaration. The buffer is
+free again once the packer has sent the tile's last flush beat, and its quad index and
+end-of-declaration flag are cleared then.
 
 The decoder's term for "the next tile's buffer is still flushing while a beat is offered for
 it" is a named net (``target_flushing``), so that a later revision can record it.
