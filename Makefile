@@ -11,3 +11,5 @@ all: place
 -include flow/flow.mk
 -include tests/tests.mk
 -include model/murphi/model.mk
+-include flow/hac_top/hac_top.mk
+-include scripts/checks.mk

@@ -1,0 +1,34 @@
+# Routing of hac_top
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+apply_settings
+set_propagated_clock [all_clocks]
+
+# Global routing and repair
+global_route -congestion_report_file $build/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -congestion_report_file $build/reports/route_congestion.rpt
+
+# Detailed routing
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 0
+
+# Fill
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement -verbose
+
+# Reports
+write_db $build/route.odb
+write_def $build/route.def
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max > $build/reports/route_slack.rpt
+report_tns >> $build/reports/route_slack.rpt
+report_worst_slack -min >> $build/reports/route_slack.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $build/reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $build/reports/route_hold.rpt

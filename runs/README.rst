@@ -1,0 +1,135 @@
+Runs
+====
+
+Each run that decided something has a record beside this table, and
+slice-route-1 to slice-route-4 share one, as do slice-route-5 to slice-route-7.
+Timing is at SS in the functional mode, with ideal clocks at placement and
+propagated clocks from the clock tree on.
+Hold is at SS at placement and at SS and FF from the clock tree on. Overflow is
+that of the routing stage's global route, or for a placement run that of a
+global route of the placed database, which the placement stage itself does not
+run. Runs that stopped before extraction were not timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area (core um2, utilization)
+   * - slice-place-1
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - place
+     - -13.3
+     - not recorded
+     - not recorded
+     - not run
+     - not routed
+     - 10,294, 61.8%
+   * - slice-place-2
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - place
+     - -20.7
+     - -24.6
+     - 33.0
+     - not run
+     - not routed
+     - 10,901, 58.0%
+   * - slice-place-3
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - place
+     - 31.0
+     - 0
+     - 33.0
+     - 0
+     - not routed
+     - 10,901, 58.1%
+   * - slice-cts-1
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - cts
+     - 12.3
+     - 0
+     - 6.2
+     - not run
+     - not routed
+     - 10,901, 58.8%
+   * - slice-route-1
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,215
+     - 10,901, not filled
+   * - slice-route-2
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,622
+     - 10,901, 59.1%
+   * - slice-route-3
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - 12.0
+     - 0
+     - 9.2
+     - 0
+     - 18
+     - 10,901, 59.1%
+   * - slice-route-4
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - 8.4
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 10,901, 59.1%
+   * - slice-route-5
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - 9.8
+     - 0
+     - 11.6
+     - 0
+     - 0
+     - 10,400, 62.0%
+   * - slice-route-6
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - 9.8
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 10,427, 61.9%
+   * - slice-route-7
+     - 2026-12-22
+     - 5d0c1a2 and work tree
+     - route
+     - 14.2
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 10,427, 61.9%
