@@ -146,6 +146,8 @@ module hac_four_state_tb;
     int cfg_cycles;
     logic [OUTPUTS-1:0] unknown;
 
+    // The design's own assertions hold only once the reset has acted
+    $assertoff;
     if (!$value$plusargs("record=%s", record_file)) begin
       $fatal(1, "no +record=FILE");
     end
@@ -153,13 +155,23 @@ module hac_four_state_tb;
     if (!$value$plusargs("cfg_reset_cycles=%d", cfg_cycles)) cfg_cycles = CFG_RESET_CYCLES;
     foreach (first_unknown[i]) first_unknown[i] = -1;
 
+    if (core_cycles == 0) core_rst_n = 1'b1;
+    if (cfg_cycles == 0) cfg_rst_n = 1'b1;
     for (int cycle = 0; cycle < core_cycles || cycle < cfg_cycles; cycle++) begin
       @(posedge core_clk);
       #(0.1 * PERIOD_NS);
+
+      // The texture valid has no reset and is known two edges after its input
+      if (cycle >= 2 && $isunknown(tex_out_valid)) begin
+        unknown_samples++;
+        $display("UNKNOWN tex_out_valid in reset cycle %0d", cycle);
+      end
+
       if (cycle + 1 == core_cycles) core_rst_n = 1'b1;
       if (cycle + 1 == cfg_cycles) cfg_rst_n = 1'b1;
     end
     $display("resets released at %0t", $time);
+    $asserton;
 
     // Sampled in the middle of each cycle, away from both edges
     for (int cycle = 0; cycle < CHECKED_CYCLES; cycle++) begin
