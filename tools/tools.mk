@@ -35,3 +35,67 @@ endef
 # Four-state simulation of the bench
 SIM_FOUR_STATE ?= $(SIMULATOR_TOOL) sim --timescale 1ns/1ps --build-threads $(BENCH_THREADS)
 SIM_FOUR_STATE_RANDOM ?= --two-state=random:1 --two-state-scope hac_tb.dut
+
+# Equivalence of a block's final netlist with its RTL
+#
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with the inputs one folder below.
+# The RTL ties the scan output low, so that output is taken off the reference
+# and off a copy of the netlist, and the scan enable is held low.
+EQUIVALENCE_BUDGET_S ?= 3600
+EQUIVALENCE_SCAN_OUTPUTS ?= scan_out
+EQUIVALENCE_CLOCKS ?= core_clk
+EQUIVALENCE_CONSTANTS ?= scan_en: 0
+
+# $(call run_equivalence,BLOCK,FOLDER,NETLIST)
+define run_equivalence
+rm -rf $(2) && mkdir -p $(2)/in
+cp -r $(BUILD)/$(1)/synth/stages $(2)/in/stages
+$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+  $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--remove-port $(port)) --findings $(2)/in/ref.findings \
+  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+python3 tools/drop_ports.py $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--port $(port)) $(3) $(2)/in/net.v
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: $(1)"; \
+  echo "verilog_design2_top: $(1)"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIB_FILES) $(MACRO_LIB_FILES)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_CLOCKS)))]"; \
+  echo "constants: {$(EQUIVALENCE_CONSTANTS)}"; \
+  echo "hints: [in/stages]"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: eqcheck.log"; } > $(2)/job.yaml
+cd $(2) && cd -P . && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; \
+  status=$$?; grep 'Verdict' run.log; exit $$status
+endef
+
+comma := ,
+
+# $(call equivalence_rules,BLOCK,SHORT_NAME)
+define equivalence_rules
+$(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth/synth.v tools/drop_ports.py
+	$$(call run_equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/final.v)
+
+.PHONY: $(2)-equiv
+$(2)-equiv: $(BUILD)/$(1)/equiv/report.json
+endef
+
+$(eval $(call equivalence_rules,hac_slice,slice))
+
+# Simulations of the project's own checks, four-state, one thread, fixed seed
+# $(call run_simulation,TOP,FILE_LIST,LOG,ARGUMENTS)
+define run_simulation
+$(SIMULATOR_TOOL) sim --timescale 1ns/1ps --build-threads $(THREADS) --threads 1 --seed 1 --top $(1) -f $(2) $(4) > $(3) 2>&1
+endef
+
+# The same on netlists, with the cells' timing paths off
+# $(call run_netlist_simulation,TOP,FILE_LIST,LOG,ARGUMENTS)
+define run_netlist_simulation
+$(SIMULATOR_TOOL) sim --timescale 1ns/1ps --build-threads $(THREADS) --threads 1 --seed 1 -nospecify --top $(1) -f $(2) $(4) > $(3) 2>&1
+endef
