@@ -13,3 +13,31 @@ all: place
 -include model/murphi/model.mk
 -include flow/hac_top/hac_top.mk
 -include scripts/checks.mk
+
+# Continuous integration: the function checks, the flow at full size through
+# routing at both levels, the early sign-off checks on the placed layouts,
+# equivalence of the routed netlists, and the floorplan and scan targets
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-check
+ci: ci-function ci-flow ci-early ci-equiv ci-check
+
+ci-function:
+	$(SIGNOFF) run signoff/hac_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/hac_top.function
+	$(SIGNOFF) run signoff/hac_slice.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/hac_slice.function
+
+ci-flow:
+	$(MAKE) THREADS=$(THREADS) slice-route top-route
+	$(PYTHON) scripts/flow_gate.py $(BUILD) hac_slice hac_top
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/hac_slice.toml --early $(BUILD)/hac_slice/place.def -j $(THREADS) --out $(CI_OUT)/hac_slice.early
+	$(SIGNOFF) run signoff/hac_top.toml --early $(BUILD)/hac_top/place.def -j $(THREADS) --out $(CI_OUT)/hac_top.early
+
+ci-equiv: ci-flow
+	$(MAKE) THREADS=$(THREADS) slice-equiv
+
+ci-check: ci-flow
+	$(MAKE) THREADS=$(THREADS) slice-check

@@ -51,7 +51,8 @@ and the repair after the clock tree was small. It ended at 59.1%. We then derive
 the core again from the routed cell area: (4,193 + 2,247) / 0.62 = 10,387 um2.
 A core of 99.792 x 104.22 um routed at 62.1% once the register files' checks were
 derated late only (slightly more hold repair), so the core got one more row. The
-chosen core of 99.792 x 104.49 um (10,427 um2) routes at 61.9%:
+chosen core of 99.792 x 104.49 um (10,427 um2) routes at 61.8% with the input
+buffers:
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +61,14 @@ chosen core of 99.792 x 104.49 um (10,427 um2) routes at 61.9%:
      - Cell area (um2)
      - Utilization
    * - Placed
-     - 4,083
+     - 4,084
      - 60.7%
    * - Clock tree and repair
-     - 4,166
-     - 61.5%
+     - 4,148
+     - 61.3%
    * - Routed
-     - 4,208
-     - 61.9%
+     - 4,199
+     - 61.8%
 
 A change of the RTL that adds cells, or a repair that grows the slice by more
 than this run did, takes it over 62%, and the outline must then be derived again.
@@ -179,7 +180,7 @@ Power grid
 The top joins its M7 straps to the slice's M6 straps. The macro grids leave a
 halo of 0.2 um, inside the row keep-out, so the core's M5 straps still reach the
 first rail beside each macro. The slice's share of the static drop is 1.5% per
-rail at 2 mW a register file. Drop has not been analysed yet.
+rail at 2 mW a register file. The drop found at sign-off is given under Timing.
 
 Scan and spare cells
 --------------------
@@ -266,22 +267,89 @@ typical view only, so every figure that involves them is an estimate.
      - Hold WNS (ps)
    * - Placed
      - ideal
-     - 26.7
+     - 21.9
      - 33.0 (SS only)
    * - Clock tree
-     - propagated, 11 ps skew
-     - 18.9
-     - 6.7
+     - propagated, 9 ps skew
+     - 19.9
+     - 7.1
    * - Routed, extracted
      - propagated
-     - 14.2
-     - 9.3
+     - 11.6
+     - 9.6
+   * - Sign-off (SS, FF)
+     - propagated
+     - 16.7
+     - 9.7
 
-The routed slice has no router violations and no wire on M1, and 9% of its
-cells are LVT (none SLVT) after repair. The worst routed path is the merge loop
-of lane 0, from ``e2_record[24]`` to the write data of the lane's buffer 1. IR drop and the
-skew of the port registers against the mean clock arrival have not been checked
-yet.
+The routed and sign-off rows are of the slice with input buffers (see below).
+The flow's figures are on the extracted wires of the routed slice, with both
+corners loaded in one session, and came out 5 to 8 ps below sign-off's for
+setup on the last two layouts. The routed slice has no router violations and no wire on M1, and no
+cell is SLVT. The worst routed path in the flow is in the reducer, from
+``u_reducer.stage[4][16]`` to ``u_reducer.ret_data[22]``. At sign-off the
+clock reaches the registers 207 ps after the pin at SS (111 ps at FF), with
+9 ps of skew and 26 ps of slew at the clock pins at TT (the limit is 60 ps), and
+the registers on port paths lie within 5 ps of the mean arrival (the limit is
+30 ps).
+
+Every input that meets logic before its first register (``decl_valid``,
+``result_valid``, ``ret_credit``, ``rst_n`` and ``slice_id``) gets a
+``BUFx4_ASAP7_75t_R`` of its own at placement, because sign-off wants a buffer
+at each switching port. The buffers are ``dont_touch``, so that repair keeps
+them. Inputs that go straight into flops or buffers need none.
+
+The static drop at the first sign-off run was 0.66% (4.6 mV) per rail at 2 mW a register file,
+against the slice's share of 1.5%, with the supplies fed at the 20 M6 pin
+shapes of each net.
+
+Finishing
+---------
+
+The finishing stage (``make slice-final``, ``flow/hac_slice/final.tcl``) starts
+from the routed database. It fills every row with filler and decap cells of both
+flavours, joins them to the supplies, and then checks the result: legal placement
+and a fresh run of the router's rule check, because the decap cells' metal is
+placed after the router's own count. Any fault stops the stage.
+The database and the DEF are written before extraction, which would otherwise
+drop the router's patches. The placement check of the placed slice then runs again
+on the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``build/hac_slice/``)
+     - Contents
+   * - ``final.odb``, ``final.def``
+     - the filled, routed slice
+   * - ``final.v``
+     - the netlist, without fill, decap and tap cells
+   * - ``final.spef``
+     - parasitics of the final layout. The platform has one set of extraction
+       rules, so the same file serves the slow and the fast corner
+   * - ``final.gds``
+     - the layout, with the cells' layouts merged in
+   * - ``final.check``
+     - the placement check on the final DEF
+   * - ``images/hac_slice.png``
+     - a picture of the final layout
+   * - ``reports/final.rpt``, ``reports/final_drc.rpt``
+     - timing at both corners on the extracted wires, and the rule check
+
+The GDS is streamed by KLayout from the final DEF, with the platform's LEF/DEF
+layer map, and the RVT and LVT cell layouts are copied into the cells that the
+DEF places. The LEF files are passed by absolute path, because the platform's
+technology file names them relative to the DEF's folder, and a LEF that is not
+found only warns and leaves the vias out. The register file has no layout in the
+platform, so ``fakeregfile_128x64`` stays an empty cell in the GDS, which
+sign-off takes as a black box at its LEF pins. Any other cell without a layout
+stops the merge. The top streams its own DEF through the same procedure
+(``stream_gds`` in ``flow/flow.mk``, ``flow/lib/stream_gds.py``), with the
+slice's abstract and ``final.gds`` as extra inputs.
+
+The final netlist is proved equal to the RTL by ``make slice-equiv``, in the
+functional mode with ``scan_en`` held low. ``scan_out`` is left out of that
+comparison, because the RTL ties it low. Tool details are in ``tools/README.rst``.
 
 Views for the top
 -----------------
@@ -291,8 +359,9 @@ model for each corner (``hac_slice_slow.lib``, ``hac_slice_fast.lib``), written
 from the routed slice. Each model is written in a session that has only its own
 corner's libraries loaded, because with both loaded the fast model takes the slow
 clock-to-output and hides hold misses at the top. The constraints are read with
-``SDC_NO_DRIVERS`` set, so the port drivers stay out of the models' arcs. At SS a
-registered output such as ``ret_valid`` leaves about 250 ps after the clock at
-the slice's pin, and at FF about 126 ps, clock tree included (figures of the
-slice routed before the last change of its constraints).
+``SDC_NO_DRIVERS`` set, so the port drivers stay out of the models' arcs. The
+extraction is handed to the timer before the models are written, so that the
+arcs include the wires. At SS a registered output
+such as ``ret_valid`` leaves about 344 ps after the clock at the slice's pin, and
+at FF about 172 ps, clock tree included, at the smallest load of the tables.
 

@@ -246,3 +246,33 @@ register that drops the domain's readies, then the register that resets the logi
 later. On release the logic leaves reset first and the readies follow once the slices are out of
 reset too. The kit's scan flops have no asynchronous reset, so every flop resets synchronously.
 The slices get the core reset through one more register on the spine.
+
+Size and the number of lights
+-----------------------------
+
+The first synthesis of the slice at SS, with every register kept, gave these counts for each
+``LIGHTS`` that the RTL builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LIGHTS``
+     - Slice cells
+     - Macros a slice
+   * - 2
+     - 13,806
+     - 4
+   * - 3
+     - 19,246
+     - 6
+   * - 4
+     - 23,835
+     - 8
+
+Each light adds about 5,000 cells, so 5 lights would give about 28,900, nearer the planned
+30,000 than 4 lights. The RTL does not build 5 lights, because the two-beat declaration of a
+quad that they need is not written, and ``LIGHTS`` stays at the planned 4. The top's own logic
+is 16,526 cells at the first synthesis and hardly depends on ``LIGHTS``, against a planned
+37,000, because its largest parts are the texture stages (1,026 flops) and the packer. The
+planned sizes are corrected to the measured ones: about 24,000 cells a slice and 16,500 at the
+top, 208,000 at synthesis for the block.

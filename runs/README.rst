@@ -2,10 +2,14 @@ Runs
 ====
 
 Each run that decided something has a record beside this table, and
-slice-route-1 to slice-route-4 share one, as do slice-route-5 to slice-route-7.
+slice-route-1 to slice-route-4 share one, as do slice-route-5 to slice-route-7,
+top-cts-1 and top-route-1, and slice-final-1 to slice-signoff-2
+(``slice-signoff-1.rst``). The top's area is that of its die, with the
+slices counted in the utilization.
 Timing is at SS in the functional mode, with ideal clocks at placement and
 propagated clocks from the clock tree on.
-Hold is at SS at placement and at SS and FF from the clock tree on. Overflow is
+Hold is at SS at placement and at SS and FF from the clock tree on. Sign-off
+rows give sign-off's own slack, and their DRC count is the router's check. Overflow is
 that of the routing stage's global route, or for a placement run that of a
 global route of the placed database, which the placement stage itself does not
 run. Runs that stopped before extraction were not timed.
@@ -133,3 +137,73 @@ run. Runs that stopped before extraction were not timed.
      - 0
      - 0
      - 10,427, 61.9%
+   * - top-place-1
+     - 2026-12-22
+     - 61835fb and work tree
+     - place
+     - 28.4
+     - 0
+     - -6.2
+     - 0
+     - not routed
+     - 120,862, 72%
+   * - top-cts-1
+     - 2026-12-22
+     - 61835fb and work tree
+     - cts
+     - -4.8
+     - -16.8
+     - 10.2
+     - not run
+     - not routed
+     - 120,862, 73%
+   * - top-route-1
+     - 2026-12-22
+     - 61835fb and work tree
+     - route
+     - 14.6
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 120,862, 72.8%
+   * - slice-final-1
+     - 2026-12-22
+     - 02aa3e1 and work tree
+     - final
+     - 22.7
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 10,427, 61.9%
+   * - slice-signoff-1
+     - 2026-12-22
+     - 02aa3e1 and work tree
+     - sign-off
+     - 30.0
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 10,427, 61.9%
+   * - slice-final-2
+     - 2026-12-22
+     - e2e709c and work tree
+     - final
+     - 11.6
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 10,427, 61.8%
+   * - slice-signoff-2
+     - 2026-12-22
+     - e2e709c and work tree
+     - sign-off
+     - 16.7
+     - 0
+     - 9.7
+     - 0
+     - 0
+     - 10,427, 61.8%

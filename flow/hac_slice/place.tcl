@@ -37,6 +37,7 @@ puts "spare cells: [llength $spares] of $logic_cells, grid pitch $pitch um"
 puts "scan chain length: [stitch_scan_chain scan_in scan_out $scan_strip $scan_avoid $scan_out_buffer]"
 
 # Buffering and legal placement
+puts "input buffers: [buffer_inputs_into_logic $input_buffer {BUF* SDFH*}]"
 estimate_parasitics -placement
 repair_design
 detailed_placement

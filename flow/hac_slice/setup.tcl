@@ -65,6 +65,7 @@ set spare_tie {TIELOx1_ASAP7_75t_R L}
 
 # Placement
 set place_density 0.65
+set input_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree and repair
 set clock_root_buffer BUFx12_ASAP7_75t_R

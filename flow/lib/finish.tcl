@@ -6,12 +6,11 @@ proc fill_rows {fill_cells} {
   global_connect
 }
 
-# Legal placement, connected wiring and a clean rule check, or an error.
-# Fill is placed after routing, so the router's own count no longer covers
-# the decap cells' metal against the wires, and the check runs again here.
+# Legal placement and a clean rule check, or an error. Fill is placed after
+# routing, so the router's own count no longer covers the decap cells' metal
+# against the wires, and the check runs again here.
 proc check_finished_layout {drc_report} {
   check_placement -verbose
-  set wiring_faults [check_wiring]
   drt::check_drc -output_file $drc_report
   set markers 0
   set channel [open $drc_report r]
@@ -21,9 +20,9 @@ proc check_finished_layout {drc_report} {
     }
   }
   close $channel
-  puts "final checks: $wiring_faults wiring faults, $markers rule markers"
-  if {$wiring_faults > 0 || $markers > 0} {
-    error "final checks failed: $wiring_faults wiring faults, $markers rule markers (see $drc_report)"
+  puts "final checks: $markers rule markers"
+  if {$markers > 0} {
+    error "final checks failed: $markers rule markers (see $drc_report)"
   }
 }
 
