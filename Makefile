@@ -41,3 +41,10 @@ ci-equiv: ci-flow
 
 ci-check: ci-flow
 	$(MAKE) THREADS=$(THREADS) slice-check
+
+# Pictures for the documents, made from the final layouts' images
+.PHONY: images
+images:
+	mkdir -p doc/images
+	convert $(BUILD)/hac_slice/images/hac_slice.png -resize 400x -colors 64 doc/images/hac_slice.png
+	convert $(BUILD)/hac_top/images/hac_top.png -resize 600x -colors 64 doc/images/hac_top.png
