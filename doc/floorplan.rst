@@ -349,7 +349,7 @@ slice's abstract and ``final.gds`` as extra inputs.
 
 The final netlist is proved equal to the RTL by ``make slice-equiv``, in the
 functional mode with ``scan_en`` held low. ``scan_out`` is left out of that
-comparison, because the RTL ties it low. Tool details are in ``tools/README.rst``.
+comparison, because the RTL ties it low. Tool details are in the tools' notes (Tools).
 
 Views for the top
 -----------------

@@ -7,7 +7,7 @@ which samples of each pixel and light will come back. The block merges every res
 record of its pixel and light, releases a pixel once every light has all of its expected
 samples, reduces it to an 8-bit visibility and an FP16 mean blocker distance per light, and
 flushes the tile to tile memory in raster order, two pixels a beat. What the ports and
-registers show is given in the interface document (doc/interface.rst); this document describes
+registers show is given in the Interface document; this document describes
 how the block is built to do it.
 
 The block is built in ASAP7 at 1.2 GHz as a top level, ``hac_top``, with eight copies of one
@@ -276,3 +276,19 @@ is 16,526 cells at the first synthesis and hardly depends on ``LIGHTS``, against
 37,000, because its largest parts are the texture stages (1,026 flops) and the packer. The
 planned sizes are corrected to the measured ones: about 24,000 cells a slice and 16,500 at the
 top, 208,000 at synthesis for the block.
+
+Outline
+-------
+
+The slice's outline comes from its routed cell area at 62% utilization. Cells, taps and the
+tree take 4,193 um2 and the eight macros 2,247 um2, so the core needs (4,193 + 2,247) / 0.62 =
+10,387 um2. With four macro columns of 8.36 um and two valleys for the lanes' logic this gives
+a core of 99.792 x 104.49 um and a die of 99.9 x 105.03 um (Slice floorplan, "Outline").
+The top then takes four slices and three 8.1 um channels across, 423.9 um, and two slice rows
+with a 75 um spine between them, 285.12 um, so 1.49:1 (Top-level floorplan).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d70f5bb, the first whose bench passes at sign-off. A later change
+to ``rtl/`` needs a reason from a report, a review case or a failing test, and is listed here.
