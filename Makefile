@@ -48,3 +48,24 @@ images:
 	mkdir -p doc/images
 	convert $(BUILD)/hac_slice/images/hac_slice.png -resize 400x -colors 64 doc/images/hac_slice.png
 	convert $(BUILD)/hac_top/images/hac_top.png -resize 600x -colors 64 doc/images/hac_top.png
+
+# Whole sign-off: every level rebuilt to GDS, then the sign-off command on each
+# level, slice first, and the project's own checks. Outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) THREADS=$(THREADS) slice-final top-final
+	$(SIGNOFF) run signoff/hac_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/hac_top.toml -j $(THREADS)
+	$(MAKE) -k THREADS=$(THREADS) checks
+
+# Views handed to chip integration, per level
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) THREADS=$(THREADS) slice-final slice-views top-final
+	mkdir -p $(HANDOFF)/hac_slice $(HANDOFF)/hac_top
+	cp $(BUILD)/hac_slice/final.gds $(BUILD)/hac_slice/final.v $(BUILD)/hac_slice/final.spef \
+	  $(BUILD)/hac_slice/views/hac_slice.lef $(BUILD)/hac_slice/views/hac_slice_slow.lib \
+	  $(BUILD)/hac_slice/views/hac_slice_fast.lib constraints/hac_slice.sdc $(HANDOFF)/hac_slice/
+	cp $(BUILD)/hac_top/final.gds $(BUILD)/hac_top/final.v $(BUILD)/hac_top/final.spef \
+	  constraints/hac_top.sdc $(HANDOFF)/hac_top/
