@@ -186,7 +186,7 @@ module hac_tb;
   // Raster source
   typedef struct {
     logic [143:0] data;
-    int           gap;
+    int           gap;                 // -1 offers the beat in the cycle after the last one
   } raster_item_t;
 
   raster_item_t raster_queue [$];
@@ -215,6 +215,7 @@ module hac_tb;
   // Tile memory side
   int flush_percent;
   int flush_hold_until;
+  int flush_period;
   int tile_done_cycle [$];
   int last_result_cycle [2][1024];
   longint flush_latency_sum;
@@ -254,6 +255,23 @@ module hac_tb;
   int  tiles_to_feed;
   int  tiles_generated;
   int  hold_cycles;
+
+  // Lane probes: results for one lane offered while its slice writes declarations
+  typedef struct {
+    int         slice;
+    int         light;
+    logic [5:0] tag;
+  } probe_t;
+
+  // A lane that cannot merge holds eight results in its queue and one each in E1 and E2,
+  // and each of the four port buffers then holds two more
+  localparam int PROBE_RESULTS = 18;
+  localparam int PROBE_WINDOW = 20;
+
+  probe_t probe_queue [$];
+  int     probe_open_cycle;
+  int     probe_taken;
+  int     probes_checked;
 
   // AXI4-Lite master
   typedef struct {
@@ -889,6 +907,12 @@ module hac_tb;
           if (port_extra[p] > 1) fail($sformatf("port %0d took a second result behind one waiting for its quad", p));
         end
         model.result(res_data[p]);
+        if (probe_queue.size() != 0 && res_data[p][RES_X +: 3] == 3'(probe_queue[0].slice)
+            && res_data[p][RES_LIGHT +: 3] == 3'(probe_queue[0].light)
+            && res_data[p][RES_TAG +: 6] == probe_queue[0].tag) begin
+          if (probe_open_cycle < 0) probe_open_cycle = cycle;
+          if (cycle < probe_open_cycle + PROBE_WINDOW) probe_taken++;
+        end
         if (model.waiting[0].size() + model.waiting[1].size() > before_waiting) begin
           port_blocked[p] = 1;
           port_extra[p] = 0;
@@ -967,7 +991,19 @@ module hac_tb;
     // No flush transfer before the first reset has acted, since the flush
     // register starts from a random state
     if (!first_reset_done || flush_hold_until > cycle) flush_ready = 0;
+    else if (flush_period > 0) flush_ready = (cycle % flush_period == 0);
     else flush_ready = chance(flush_percent);
+
+    // A probe closes once its window has passed
+    if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + PROBE_WINDOW) begin
+      if (probe_taken != PROBE_RESULTS)
+        fail($sformatf("ports took %0d results for slice %0d light %0d while the slice wrote declarations, expected %0d",
+                       probe_taken, probe_queue[0].slice, probe_queue[0].light, PROBE_RESULTS));
+      probe_queue.pop_front();
+      probe_open_cycle = -1;
+      probe_taken = 0;
+      probes_checked++;
+    end
 
   endfunction
 
@@ -1209,6 +1245,8 @@ module hac_tb;
     first = tile_done_cycle[3];
     last = tile_done_cycle[8];
     $display("FIGURE tile_cycles %0d", (last - first + 2) / 5);
+    if ((last - first + 2) / 5 > 4096) fail($sformatf("%0d cycles a tile in steady state, at most 4096 allowed",
+                                                     (last - first + 2) / 5));
     $display("FIGURE flush_latency_mean %0d", flush_latency_sum / (flush_latency_count > 0 ? flush_latency_count : 1));
     $display("FIGURE flush_latency_max %0d", flush_latency_max);
     $display("FIGURE result_wait_max %0d", wait_max);
@@ -1471,6 +1509,171 @@ module hac_tb;
     else $display("FIGURE %s %0d", name, beat_cycle[16 + 12] - last_result_cycle[buffer][32 + 24]);
   endtask
 
+  // Probe hits keep bit 5 of the fixed-point distance clear, so that a queue entry bit
+  // that sticks at 1 shows in the sum
+  function automatic logic [15:0] probe_distance();
+    logic [15:0] code;
+    do code = {1'b0, 5'(13 + random_below(8)), 10'(random32())}; while (distance_fixed(code) & 32);
+    return code;
+  endfunction
+
+  // Lanes probed in the tile of a pair of slices
+  function automatic bit probe_lane(int pair, int slice, int light);
+    for (int j = 0; j < 4; j++) begin
+      if (2 * pair + j / 2 == slice && (pair + 2 + j) % 4 == light) return 1;
+    end
+    return 0;
+  endfunction
+
+  // A tile whose quads all belong to slices 2 pair and 2 pair + 1, so that its beats come in
+  // bursts that keep both slices writing declarations. Without probes, the beats come back
+  // to back, every sample is expected and the results of earlier bursts still flow when the
+  // next one arrives. With probes, the beats come every other cycle, which the lanes write
+  // just as fast, the first row of quads comes alone, and then each of four bursts carries
+  // a probe of one lane, aimed at it from all four ports
+  function automatic void add_pair_tile(int pair, bit probes);
+    int buffer = bench_next_buffer;
+    logic [5:0] tag = new_tag(buffer);
+    int quads [$];
+    int quad_beat [256];
+    logic [7:0] tile_masks [256][4][4];
+
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+    for (int q = 0; q < 256; q++) if ((q % 16) % 4 == pair) quads.push_back(q);
+
+    foreach (quads[i]) begin
+      logic [143:0] beat = make_beat(quads[i], tag, i == quads.size() - 1, 1'b0);
+      int gap = probes ? 0 : -1;
+      for (int p = 0; p < 4; p++) begin
+        logic [7:0] masks [4];
+        if (i < 4 || !probes) foreach (masks[l]) masks[l] = 8'hFF;
+        else pixel_masks(masks);
+        for (int l = 0; l < 4; l++) begin
+          tile_masks[quads[i]][p][l] = masks[l];
+          beat[RAST_MASK + 8 * (4 * p + l) +: 8] = masks[l];
+        end
+      end
+      if (probes && i >= 4 && (i - 4) % 15 == 0) gap = 60;
+      if (!probes && i > 0 && i % 8 == 0) gap = 100;
+      quad_beat[quads[i]] = beats_queued;
+      push_beat(beat, gap);
+    end
+
+    // Probes, three pixels of the first quad row each, launched once a burst is under way
+    for (int j = 0; j < 4 && probes; j++) begin
+      int slice = 2 * pair + j / 2;
+      int light = (pair + 2 + j) % 4;
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < 8; s++) begin
+          ray_item_t item;
+          item.data = make_result(slice + 8 * k, 0, light, s, 1'b1, probe_distance(), tag);
+          item.beat = quad_beat[quads[4 + 15 * j]] + 2;
+          item.gap = 0;
+          ray_queue.push_back(item);
+        end
+      end
+      probe_queue.push_back('{slice, light, tag});
+    end
+
+    // The rest a pixel and light at a time, so that all four ports feed one lane
+    foreach (quads[i]) begin
+      int q = quads[i];
+      for (int p = 0; p < 4; p++) begin
+        int x = 2 * (q % 16) + p % 2;
+        int y = 2 * (q / 16) + p / 2;
+        for (int l = 0; l < LIGHTS; l++) begin
+          for (int s = 0; s < 8; s++) begin
+            ray_item_t item;
+            if (!tile_masks[q][p][l][s]) continue;
+            if (probes && y == 0 && x / 8 < 3 && probe_lane(pair, x % 8, l)) continue;
+            item.data = make_result(x, y, l, s, chance(60), random_distance(), tag);
+            item.beat = quad_beat[q];
+            item.gap = 0;
+            ray_queue.push_back(item);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A tile in which each pixel expects samples of one light only, (x + y) mod 4, so that the
+  // others are done as soon as they are declared. Every result waits until the whole tile
+  // is declared, and every lane first gets one sample twice
+  function automatic void add_late_tile(int delay);
+    int buffer = bench_next_buffer;
+    logic [5:0] tag = new_tag(buffer);
+    int last_beat;
+    bit doubled [8][4];
+    ray_item_t items [$];
+    ray_item_t front [$];
+
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+    foreach (doubled[s, l]) doubled[s][l] = 0;
+
+    for (int q = 0; q < 256; q++) begin
+      logic [143:0] beat = make_beat(q, tag, q == 255, 1'b0);
+      for (int p = 0; p < 4; p++) begin
+        int x = 2 * (q % 16) + p % 2;
+        int y = 2 * (q / 16) + p / 2;
+        int light = (x + y) % 4;
+        logic [7:0] mask = random_mask(1 + random_below(8));
+        bit first = 1;
+        beat[RAST_MASK + 8 * (4 * p + light) +: 8] = mask;
+        for (int s = 0; s < 8; s++) begin
+          ray_item_t item;
+          if (!mask[s]) continue;
+          item.data = make_result(x, y, light, s, first || chance(60), random_distance(), tag);
+          item.gap = 0;
+          if (first && $countones(mask) >= 2 && !doubled[x % 8][light]) begin
+            doubled[x % 8][light] = 1;
+            front.push_back(item);
+            front.push_back(item);
+          end else begin
+            items.push_back(item);
+          end
+          first = 0;
+        end
+      end
+      last_beat = beats_queued;
+      push_beat(beat, 0);
+    end
+
+    shuffle(items, 64);
+    foreach (front[k]) ray_queue.push_back(front[k]);
+    foreach (items[k]) ray_queue.push_back(items[k]);
+    for (int k = ray_queue.size() - front.size() - items.size(); k < ray_queue.size(); k++) begin
+      ray_queue[k].beat = last_beat;
+    end
+    ray_queue[ray_queue.size() - front.size() - items.size()].gap = delay;
+  endfunction
+
+  task automatic test_stress();
+    // Declaration bursts into each pair of slices, with lane probes
+    for (int pair = 3; pair >= 0; pair--) begin
+      add_pair_tile(pair, 0);
+      drain();
+      add_pair_tile(pair, 1);
+      drain();
+    end
+    if (probes_checked != 16) fail($sformatf("%0d lane probes checked, expected 16", probes_checked));
+
+    // Late results and duplicates in every lane, one tile in each buffer. The second tile's
+    // flush is held until its pixels are complete and then taken every third cycle, so
+    // that every beat passes through the flush register's skid entry
+    add_late_tile(150);
+    drain();
+    flush_hold_until = cycle + 100000;
+    add_late_tile(150);
+    while (ray_queue.size() != 0) tick();
+    ticks(300);
+    flush_hold_until = 0;
+    flush_period = 3;
+    drain();
+    flush_period = 0;
+  endtask
+
   task automatic test_directed();
     // Texture beats alone, in pairs and in runs, with gaps
     tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
@@ -1632,6 +1835,10 @@ module hac_tb;
     r_hold = 0;
     b_hold = 0;
     hold_cycles = 0;
+    probe_open_cycle = -1;
+    probe_taken = 0;
+    probes_checked = 0;
+    flush_period = 0;
     results_accepted = 0;
     last_progress_cycle = 0;
     idle_empty = 0;
@@ -1680,6 +1887,7 @@ module hac_tb;
       "axi":          test_axi();
       "errors":       test_errors();
       "directed":     test_directed();
+      "stress":       test_stress();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
