@@ -19,22 +19,22 @@ slice's size from its LEF and works out the rest:
 
    * - Quantity
      - Rule
-     - With the 102.06 x 107.46 um slice
+     - With the 99.9 x 105.03 um slice
    * - Channel between slices
      - at least 8 um, at most 12 um
      - 8.1 um
    * - Column step
      - slice width plus channel, rounded up to 0.432 um
-     - 110.16 um
+     - 108.0 um
    * - Spine height
      - 278 rows of 0.27 um
      - 75.06 um
    * - Die width
      - three column steps plus one slice
-     - 432.54 um
+     - 423.9 um
    * - Die height
      - two slices plus the spine
-     - 289.98 um
+     - 285.12 um
 
 The column step is a multiple of 0.432 um, the common pitch of the sites (54 nm)
 and of M3 and M5 (36 and 48 nm), so the slices' pins on M3 and M5 fall on the
@@ -61,19 +61,15 @@ need 48 um, and we give the spine 75 um so that they use about 64% of it. The
 spare height also carries the rows' 2 um halos along the slices and the wires that
 turn down into the slices' pins.
 
-In the first placement, on a slice outline of 98.01 x 105.03 um, the cuts carried
-1,000 to 1,340 nets (most near the west edge, where the texture bus, the raster beat and the results meet), and global
-routing ended with 5 tracks of overflow, with M4 at 38% and M6 at 41% of their
-capacity over the whole die.
+On the real slice views the routed spine uses 35.2% of M4 and 41.4% of M6 over the
+whole die, with no overflow after global routing. M7 carries 2.7%, all of it north
+to south.
 
 Units in the spine
 ------------------
 
-Each unit is held in a region of the spine by its instance names. Synthesis keeps
-the names of registers only, so a gate joins a unit when every register and gate
-that it shares a net with is in that unit or not yet assigned. Without that step
-the units' logic was pushed out to the edges of the regions and 4,200 nets crossed
-the region borders.
+Only the two texture stages are held in regions. Each region is a column of the
+spine, 12 um wide, at the stage's hop budget:
 
 .. list-table::
    :header-rows: 1
@@ -81,25 +77,25 @@ the region borders.
    * - Region
      - x (um)
      - Units
-   * - ``ingress``
-     - 0 to 70
-     - result buffers (``g_result_port``), arbiter, raster decoder, core reset
-       controller
    * - ``texture_west``
      - 104 to 116
      - texture stage 1 (``u_texture_west``) and its clock gate
    * - ``texture_east``
      - die width - 86 to - 74
      - texture stage 2 (``u_texture_east``) and its clock gate
-   * - ``packer``
-     - die width - 66 to die width
-     - packer, error counts, configuration block, configuration reset controller
-       and the ``cfg_clk`` gate
 
-The texture stages sit at their hop budgets, 110 um from the west edge and 80 um
-from the east edge, so each clock gate stands among its 512 data flops. The rest
-of the logic (the slice reset register and the gates between units) is placed
-freely in the spine.
+The texture stages sit 110 um from the west edge and 80 um from the east edge,
+so each clock gate stands among its 512 data flops. A stage's registers are found
+by their instance names, and a gate joins the region when every register and gate
+that it shares a net with is in that region or not yet assigned.
+
+The ingress, the decoder and the packer are placed freely, and the ports pull them
+to their edges. An earlier floorplan also held them in regions, but a region keeps
+out every cell that is not its member, and the buffers that repair adds belong to
+no region. The repair of a net inside the packer's region then put its buffers
+west of the region, and the enable of the flush register ran out to x = 69 um and
+back (placed WNS -336 ps). Without those two regions the same netlist placed at
++28 ps.
 
 Pins
 ----
@@ -117,6 +113,14 @@ row and 1 um below the north row. No pin is on the north or south edge.
        ``scan_en``, ``scan_in``, ``scan_out``
    * - East
      - ``tex_out_*``, ``flush_*``, ``axi_*``, ``cfg_clk_en``, ``cfg_rst_n``
+
+``flush_ready`` enables all 274 bits of the flush register, so the flush port's
+pins form one group in the middle of the east edge (within 15 um of the spine's
+centre line), in the order ``flush_data[127:0]``, ``flush_addr``, ``flush_valid``,
+``flush_ready``, ``flush_last``, ``flush_data[255:128]``. A group must fit on one
+layer, and its 274 pins take 26.3 um of M4 at two tracks apart. The flush register
+then gathers round its port, and the enable net from ``flush_ready`` is a short
+tree instead of a chain along the whole edge.
 
 Power grid
 ----------
@@ -176,12 +180,13 @@ mean clock arrival at the registers, and every ``-min`` delay is 0.
        enable and the pending error counts, both at the east.
    * - ``scan_in``
      - 415 ps in (func), 5 ns in (shift)
-     - A chain's first flop can lie anywhere along the spine, so the port keeps
-       about 380 ps of buffered wire in functional timing.
+     - Each input goes straight to its slice's scan input, which lies anywhere along
+       the spine, so the port keeps about 380 ps of buffered wire in functional
+       timing.
    * - ``scan_out``
      - 150 ps out (func), 5 ns out (shift)
-     - Each output comes from its slice's last scan flop and may cross the whole
-       spine to the west edge.
+     - Each output comes from the last top flop of its chain, which may lie anywhere
+       along the spine, and crosses to the west edge.
    * - ``scan_en``
      - none
      - Held by case analysis, 0 in func and 1 in shift.
@@ -192,19 +197,68 @@ mean clock arrival at the registers, and every ``-min`` delay is 0.
 Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_R``, and every
 output drives 4 fF (about 20 um of wire and a gate in the neighbouring block).
 
+Clock tree
+----------
+
+The tree builder balances the slices' clock pins against the top's registers with
+the insertion delay that each slice's Liberty view gives (about 205 ps at SS), so
+the slices' pins are clocked that much earlier than the top's flops. The skew bound
+of 30 ps keeps every register on a port path within 30 ps of its clock's mean
+arrival, which the port budgets count from. Setup repair after the tree and after
+global routing leaves the tree as it is, because its last step would move
+registers onto earlier or later leaves for slack.
+
+After routing, the registers of ``core_clk`` arrive between 433.2 and 473.0 ps at SS
+(mean 461.1 ps) and the slices' clock pins at 253 to 262 ps. Port registers lie
+within 15.9 ps of the mean at SS and 10.5 ps at FF. The views' insertion delay must
+match the slice's current layout: views from an older routing of the slice clocked
+its registers about 60 ps late, which only flat timing showed.
+
 Scan and spares
 ---------------
 
 After global placement the top's flops are cut by x into four groups, one for each
 column of slices, and each group by y into a south and a north half. Chain i runs
-from ``scan_in[i]`` through its share of the top's flops, each followed by the
-nearest one not yet taken, into slice i, whose ``scan_out`` is the port
-``scan_out[i]``. The chain passes from each flop's inverting output (QN) to the
-next flop's scan input, so the shift test has to allow for one inversion a flop.
+from ``scan_in[i]`` into slice i, as the RTL connects them, and from the slice's
+``scan_out`` through its share of the top's flops, each followed by the nearest
+one not yet taken, to the port ``scan_out[i]``. The slices' scan inputs thus keep
+their RTL drivers, which the equivalence check compares pin by pin. The chain
+passes from each flop's inverting output (QN) to the next flop's scan input, so
+the shift test has to allow for one inversion a flop.
 
-Spare clusters stand on a grid of at most 21 um over the spine's rows, so no point
-of a row is more than 15 um from one. Each cluster has NAND2, NOR2, INV, AO22,
-AOI22, OAI22, XOR2 and BUF gates with their inputs on a tie cell of the cluster,
-and a scan flop on ``core_clk``. Clusters within 70 um of the east edge have a
-second flop on ``cfg_clk``. The flops join the scan chains, and the gates and ties
-are kept as they are by the repair steps.
+Every input port that switches meets a buffer first. Repair buffers most of them,
+and after repair the placement script puts a buffer on each input that still
+drives logic directly (347 on the current netlist). A buffer on every input
+left the result ports 6 ps short after routing.
+
+Spare clusters stand on a grid of at most 21 um over the spine's rows (21 columns
+of 20.2 um and 4 lines of 18.8 um), so no point of a row is more than 13.8 um from a
+cluster's centre. Each cluster has NAND2, NOR2, INV, AO22, AOI22, OAI22, XOR2 and
+BUF gates with their inputs on a tie cell of the cluster, side by side in one row
+and fixed there before legalizing, so that the working cells make room for them.
+Each cluster also has a scan flop on ``core_clk``, and clusters within 70 um of the
+east edge have a second flop on ``cfg_clk``. The flops join the scan chains, and
+after the tree is built every spare flop hangs on a leaf that also clocks working
+registers: the tree builder gives some of them leaves of their own, and these move
+to the nearest working leaf of their clock. Leaves that clock only slices do not
+count, since they run about 205 ps early, and neither do the leaves of clock
+gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Count
+   * - Clusters
+     - 84
+   * - Gates and ties
+     - 672 and 84
+   * - Flops on ``core_clk`` and ``cfg_clk``
+     - 84 and 12
+   * - Share of the top's logic cells (ties left out)
+     - 2.53%
+   * - Farthest logic cell from a cluster
+     - 14.01 um
+
+The 15 um reach sets the count, which is above the 2% that the specification
+plans. Staggering the lines of clusters would save about one in seven of them.

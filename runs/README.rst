@@ -141,9 +141,9 @@ run. Runs that stopped before extraction were not timed.
      - 2026-12-22
      - 61835fb and work tree
      - place
-     - 28.4
-     - 0
-     - -6.2
+     - -45.1
+     - -45.1
+     - 15.1
      - 0
      - not routed
      - 120,862, 72%
@@ -151,9 +151,9 @@ run. Runs that stopped before extraction were not timed.
      - 2026-12-22
      - 61835fb and work tree
      - cts
-     - -4.8
-     - -16.8
-     - 10.2
+     - -67.4
+     - -795.5
+     - 4.7
      - not run
      - not routed
      - 120,862, 73%
@@ -161,49 +161,9 @@ run. Runs that stopped before extraction were not timed.
      - 2026-12-22
      - 61835fb and work tree
      - route
-     - 14.6
+     - 9.3
      - 0
-     - 10.9
-     - 0
-     - 0
-     - 120,862, 72.8%
-   * - slice-final-1
-     - 2026-12-22
-     - 02aa3e1 and work tree
-     - final
-     - 22.7
-     - 0
-     - 9.7
+     - -1.1
      - 0
      - 0
-     - 10,427, 61.9%
-   * - slice-signoff-1
-     - 2026-12-22
-     - 02aa3e1 and work tree
-     - sign-off
-     - 30.0
-     - 0
-     - 9.4
-     - 0
-     - 0
-     - 10,427, 61.9%
-   * - slice-final-2
-     - 2026-12-22
-     - e2e709c and work tree
-     - final
-     - 11.6
-     - 0
-     - 9.6
-     - 0
-     - 0
-     - 10,427, 61.8%
-   * - slice-signoff-2
-     - 2026-12-22
-     - e2e709c and work tree
-     - sign-off
-     - 16.7
-     - 0
-     - 9.7
-     - 0
-     - 0
-     - 10,427, 61.8%
+     - 120,862, 73.0%

@@ -9,6 +9,25 @@ SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/hac_slice_slow.lib
 SLICE_LIB_FAST ?= $(SLICE_VIEWS)/hac_slice_fast.lib
 SLICE_VIEW_FILES = $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
+# Sign-off also times the typical corner, for which the slice flow writes no view
+# yet. It is made here by the slice's own view script, run on the slice's routed
+# database with the typical libraries, in a folder of the top's. It follows the
+# slice's slow view by content and never asks make to rebuild the slice.
+SLICE_TYPICAL_DIR := $(BUILD)/hac_top/slice_typical
+SLICE_LIB_TYPICAL := $(SLICE_TYPICAL_DIR)/views/hac_slice_typical.lib
+
+$(SLICE_TYPICAL_DIR)/typical.sum: $(SLICE_LIB_SLOW) FORCE
+	$(call write_sum,$@,$(SLICE_LIB_SLOW) flow/hac_slice/views.tcl constraints/hac_slice.sdc,$(TOOL_VERSIONS) $(VT_TAGS))
+
+$(SLICE_LIB_TYPICAL): $(SLICE_TYPICAL_DIR)/typical.sum
+	ln -sf $(abspath $(BUILD)/hac_slice/route.odb) $(SLICE_TYPICAL_DIR)/route.odb
+	env BLOCK=hac_slice BLOCK_DIR=$(SLICE_TYPICAL_DIR) SDC_FILE=constraints/hac_slice.sdc \
+	  VIEW_CORNER=typical FAST_LIB_FILES="$(call corner_libs,TT)" \
+	  $(call run_layout,flow/hac_slice/views.tcl,$(SLICE_TYPICAL_DIR)/views_typical.log)
+
+.PHONY: top-slice-typical
+top-slice-typical: $(SLICE_LIB_TYPICAL)
+
 # The slice is a black box here, bound to its Liberty view, so its own module is
 # left out and its units go unused.
 TOP_RTL_FILES := $(filter-out rtl/hac_slice.sv,$(RTL_FILES))
@@ -18,7 +37,7 @@ TOP_LAYOUT_ENV := BLOCK=hac_top BLOCK_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
   NETLIST=$(TOP_DIR)/synth/synth.v SLICE_LEF=$(SLICE_LEF) \
   SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 
-$(TOP_DIR)/synth.sum: FORCE
+$(TOP_DIR)/synth.sum: $(SLICE_VIEW_FILES) FORCE
 	$(call write_sum,$@,$(TOP_RTL_FILES) $(TOP_SDC) $(SYNTHESIS_SCRIPT) $(SLICE_VIEW_FILES),$(TOOL_VERSIONS) $(VT_TAGS) $(SYNTH_DONT_USE))
 
 $(TOP_DIR)/synth/synth.v: MACRO_LIB_FILES = $(SLICE_LIB_SLOW)
@@ -60,3 +79,28 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 
 .PHONY: top-route
 top-route: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/route.odb FORCE
+	$(call write_sum,$@,$< $(TOP_COMMON) flow/hac_top/final.tcl,$(TOOL_VERSIONS) $(VT_TAGS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sum
+	env $(TOP_LAYOUT_ENV) $(call run_layout,flow/hac_top/final.tcl,$(TOP_DIR)/final.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# The slices' own layouts are merged in under their cell name. The slice's GDS
+# counts by content, so that the top never asks make to rebuild the slice.
+SLICE_GDS ?= $(BUILD)/hac_slice/final.gds
+
+$(TOP_DIR)/gds.sum: $(SLICE_GDS) FORCE
+	$(call write_sum,$@,$(SLICE_GDS) $(SLICE_LEF) flow/lib/stream_gds.py,)
+
+# Both follow the database, which the DEF is written with
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/gds.sum
+	$(call stream_gds,$(TOP_DIR)/final.def,$@,$(SLICE_LEF),$(SLICE_GDS))
+
+$(TOP_DIR)/images/hac_top.png: $(TOP_DIR)/final.odb flow/layout_image.tcl
+	$(call layout_image,$(TOP_DIR)/final.def,$@,$(SLICE_LEF))
+
+.PHONY: top-final
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/images/hac_top.png

@@ -97,6 +97,25 @@ dict for {name unit} $units {
 
 # Global placement
 global_placement -timing_driven -virtual_cts -density 0.6
+set low_core_x [[[block] getCoreArea] xMin]
+set high_core_x [[[block] getCoreArea] xMax]
+
+# Reset synchronizers
+# The first stage of each reset synchronizer stands at its pin, because the pin's
+# bound of 400 ps is a wire length that the timing-driven placer does not weigh.
+foreach {pin stage} {core_rst_n u_core_reset.u_sync.stage1 cfg_rst_n u_cfg_reset.u_sync.stage1} {
+  set box [[[block] findBTerm $pin] getBBox]
+  set found 0
+  foreach inst [[block] getInsts] {
+    if {![string match "$stage*" [$inst getName]]} continue
+    set x [expr {min(max([$box xMin], $low_core_x), $high_core_x - [[$inst getMaster] getWidth])}]
+    $inst setLocation $x [$box yMin]
+    incr found
+  }
+  if {$found != 1} {
+    error "expected one first stage $stage, found $found"
+  }
+}
 
 # Spares and chains
 source [file join [file dirname [info script]] spares.tcl]
@@ -107,6 +126,35 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Port buffers
+# Every input that switches must meet a buffer first. Repair buffers some of them,
+# and each input that still drives logic gets one here. A buffer on every input
+# left the result ports 6 ps short after routing.
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [[block] getBTerms] {
+  if {[$port getIoType] ne "INPUT"} continue
+  set net [$port getNet]
+  if {[$net getSigType] ni {SIGNAL RESET} || [$port getName] in {core_clk scan_en}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
+  set buffer [odb::dbInst_create [block] $buffer_master port_buffer_$port_buffers]
+  set inner [odb::dbNet_create [block] port_net_$port_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Port buffers added: $port_buffers"
 detailed_placement
 improve_placement
 check_placement -verbose

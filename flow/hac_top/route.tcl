@@ -10,18 +10,15 @@ set_propagated_clock [all_clocks]
 # Global routing and repair
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -skip_last_gasp
+# Hold is repaired with 20 ps in hand, because extraction reads the scan inputs'
+# paths into the slices up to 14 ps shorter than the global routes.
+repair_timing -hold -hold_margin 20
 detailed_placement
-global_route -congestion_report_file $build/reports/route_congestion.rpt
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # Detailed routing
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 0
-
-# Fill
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement -verbose
 
 # Reports
 write_db $build/route.odb

@@ -24,16 +24,18 @@ proc replace_scan_flops {} {
   puts "Scan flops: $count"
 }
 
-# Chain i runs from port scan_in[i] through a share of the top's flops and then into
-# slice i. The flops are cut by x into four equal groups, one for each column of
-# slices, and each group by y into a south half for the even slice and a north half
-# for the odd one. Within a chain each flop is followed by the nearest one not yet
-# taken, from the port onwards.
+# Chain i runs from port scan_in[i] through slice i, as the RTL connects them, and
+# from the slice's scan output through a share of the top's flops to port
+# scan_out[i]. The slices' scan inputs thus keep their RTL drivers, which the
+# equivalence check compares. The flops are cut by x into four equal groups, one
+# for each column of slices, and each group by y into a south half for the even
+# slice and a north half for the odd one. Within a chain each flop is followed by
+# the nearest one not yet taken, from the slice's pin onwards.
 proc stitch_scan_chains {} {
-  set slice_inputs {}
+  set slice_outputs {}
   foreach slice [instances_of hac_slice] {
     regexp {(\d+)[^0-9]*$} [$slice getName] -> index
-    dict set slice_inputs $index [$slice findITerm scan_in]
+    dict set slice_outputs $index [$slice findITerm scan_out]
   }
 
   # Flops by column and row of slices
@@ -50,15 +52,37 @@ proc stitch_scan_chains {} {
     dict set members [expr {2 * $column + 1}] [lmap entry [lrange $group $half end] {lindex $entry 2}]
   }
 
-  dict for {index input} $slice_inputs {
-    set port_net [[block] findNet "scan_in\[$index\]"]
-    set port [[block] findBTerm "scan_in\[$index\]"]
-    set box [$port getBBox]
+  dict for {index output} $slice_outputs {
+    set port [[block] findBTerm "scan_out\[$index\]"]
+    set port_net [$port getNet]
+    set box [$output getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set left [dict get $members $index]
-    $input disconnect
-    set previous $port_net
+
+    # Synthesis may have buffered the slice's output on its way to the port. These
+    # buffers go, and the slice's own net starts the chain.
+    set previous [$output getNet]
+    set net $previous
+    while {$net ne $port_net} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set kind [[[[lindex $loads 0] getInst] getMaster] getName]
+      if {[llength $loads] != 1 || ![string match BUF* $kind]} {
+        error "scan_out\[$index\] is not a buffered copy of [[$output getInst] getName]/scan_out"
+      }
+      set buffer [[lindex $loads 0] getInst]
+      set next [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne $previous} {
+        odb::dbNet_destroy $net
+      }
+      set net $next
+    }
+    if {$previous eq $port_net} {
+      $output disconnect
+      set previous [odb::dbNet_create [block] "scan_slice_out_$index"]
+      $output connect $previous
+    }
     set length 0
     while {[llength $left]} {
       set best -1
@@ -83,7 +107,13 @@ proc stitch_scan_chains {} {
       lassign [$flop getLocation] x y
       incr length
     }
-    $input connect $previous
-    puts "Scan chain $index: $length top flops, then [[$input getInst] getName]"
+    # The port gets a buffer of its own, because the last flop's output also
+    # drives working logic
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Scan chain $index: [[$output getInst] getName], then $length top flops"
   }
 }

@@ -22,6 +22,36 @@ set step_x [expr {($high_x - $low_x) / $columns}]
 set step_y [expr {($high_y - $low_y) / $lines}]
 set cfg_from [expr {$high_x - [dbu 70]}]
 
+# Row and first free site for a run of cells centred on (x, y). Taps and endcaps
+# are fixed in the rows, so the run starts past any of them that it would cover.
+proc cluster_start {x y width} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    if {$x < [$box xMin] || $x >= [$box xMax]} continue
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
+    set start [expr {max($start, [$box xMin])}]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach inst [[block] getInsts] {
+        if {![$inst isFixed]} continue
+        set other [$inst getBBox]
+        if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
+        if {[$other xMax] <= $start || [$other xMin] >= $start + $width} continue
+        set start [expr {[$box xMin] + int(ceil(double([$other xMax] - [$box xMin]) / $site)) * $site}]
+        set moved 1
+      }
+    }
+    if {$start + $width > [$box xMax]} {
+      set start [expr {[$box xMax] - int(ceil(double($width) / $site)) * $site}]
+    }
+    return [list $row $start]
+  }
+  error "no row under the spare cluster at ($x, $y)"
+}
+
 set spare_cells {}
 set spare_flops 0
 for {set column 0} {$column < $columns} {incr column} {
@@ -29,14 +59,13 @@ for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$low_x + $step_x / 2 + $column * $step_x}]
     set y [expr {$low_y + $step_y / 2 + $line * $step_y}]
     set cluster spare_${column}_$line
+    set members {}
 
     # Tie
     set tie [odb::dbInst_create [block] [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] ${cluster}_tie]
     set low [odb::dbNet_create [block] ${cluster}_low]
     [$tie findITerm L] connect $low
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    lappend spare_cells $tie
+    lappend members $tie
 
     # Gates
     foreach kind $spare_kinds {
@@ -46,9 +75,22 @@ for {set column 0} {$column < $columns} {incr column} {
           $iterm connect $low
         }
       }
-      $gate setLocation $x $y
-      $gate setPlacementStatus PLACED
-      lappend spare_cells $gate
+      lappend members $gate
+    }
+    set spare_cells [concat $spare_cells $members]
+
+    # Gates and tie side by side in one row, fixed, so that legalizing moves the
+    # working cells and the cluster keeps its place on the grid
+    set width 0
+    foreach member $members {
+      incr width [[$member getMaster] getWidth]
+    }
+    lassign [cluster_start $x $y $width] row start
+    foreach member $members {
+      $member setOrient [$row getOrient]
+      $member setLocation $start [[$row getBBox] yMin]
+      $member setPlacementStatus FIRM
+      incr start [[$member getMaster] getWidth]
     }
 
     # Flops
