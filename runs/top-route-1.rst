@@ -212,9 +212,36 @@ The top's own timing by the views did not see the gap, so every change of the
 slice's layout must be followed by new views and a new top run before the top's
 figures mean anything.
 
+Sign-off
+--------
+
+The early check on the final placement passed (SIGNOFF PARTIAL, no failure). The
+whole run on the final layout, with DRC left out as advised for a top, had these
+verdicts when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - Checks
+   * - PASS
+     - lock, size, placement, structure, design, grid, equiv, crossings, macros,
+       lvs, parasitics, corners, routing, power, bench, coverage, rtl
+   * - FAIL
+     - slack (cfg_rst_n to its synchronizer, -53.7 ps at SS in both modes),
+       electrical (no buffer on cfg_rst_n), ir (1.11% on VDD and 1.19% on VSS
+       against 1.0%, at the east edge)
+   * - not finished
+     - clocks, gatesim, mutants, levels, goals, faults, record
+
+Each failure has a row in the pending list. The flow's own timer reads the
+cfg_rst_n path at +366 ps, so the miss comes from how the pin's delay against the
+generated ``cfg_clk`` is counted, which is not yet understood. The drop is worst
+under the flush register, which now gathers at the east edge beside its port.
+
 Not checked
 -----------
 
-DRC was left out of the whole sign-off run, as advised for a top. The shift mode was
-timed only by sign-off. The early ready path from ``flush_ready`` to the decoder
-was not given a margin of its own.
+DRC was not run. The last whole run had not finished clocks, gatesim, mutants,
+levels, goals, faults and record. The path from ``flush_ready`` to the decoder's
+ready register closes only at the routing stage.

@@ -18,14 +18,17 @@ def pending_keys(path):
 
 
 def figures(report, drc):
+    # The slice's stage report, or the top's worst-slack report
+    if not report.exists():
+        report = report.with_name("route_slack.rpt")
     text = report.read_text()
     found = {}
-    for key, pattern in (("setup_wns_ps", r"setup wns (-?[\d.]+) ps"),
-                         ("hold_wns_ps", r"hold wns (-?[\d.]+) ps")):
+    for key, pattern in (("setup_wns_ps", r"setup wns (-?[\d.]+) ps|worst slack max (-?[\d.]+)"),
+                         ("hold_wns_ps", r"hold wns (-?[\d.]+) ps|worst slack min (-?[\d.]+)")):
         match = re.search(pattern, text)
         if not match:
             raise ValueError(f"{report}: no line gives {key}")
-        found[key] = float(match[1])
+        found[key] = float(match[1] if match[1] is not None else match[2])
     # The router writes one "violation type" entry a marker, and an empty file
     # when it has none; a missing file means the check never ran.
     if not drc.exists():

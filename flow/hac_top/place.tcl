@@ -97,25 +97,6 @@ dict for {name unit} $units {
 
 # Global placement
 global_placement -timing_driven -virtual_cts -density 0.6
-set low_core_x [[[block] getCoreArea] xMin]
-set high_core_x [[[block] getCoreArea] xMax]
-
-# Reset synchronizers
-# The first stage of each reset synchronizer stands at its pin, because the pin's
-# bound of 400 ps is a wire length that the timing-driven placer does not weigh.
-foreach {pin stage} {core_rst_n u_core_reset.u_sync.stage1 cfg_rst_n u_cfg_reset.u_sync.stage1} {
-  set box [[[block] findBTerm $pin] getBBox]
-  set found 0
-  foreach inst [[block] getInsts] {
-    if {![string match "$stage*" [$inst getName]]} continue
-    set x [expr {min(max([$box xMin], $low_core_x), $high_core_x - [[$inst getMaster] getWidth])}]
-    $inst setLocation $x [$box yMin]
-    incr found
-  }
-  if {$found != 1} {
-    error "expected one first stage $stage, found $found"
-  }
-}
 
 # Spares and chains
 source [file join [file dirname [info script]] spares.tcl]
@@ -136,7 +117,7 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach port [[block] getBTerms] {
   if {[$port getIoType] ne "INPUT"} continue
   set net [$port getNet]
-  if {[$net getSigType] ni {SIGNAL RESET} || [$port getName] in {core_clk scan_en}} continue
+  if {[$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk scan_en}} continue
   set loads [$net getITerms]
   if {[llength $loads] == 0} continue
   set first [[[lindex $loads 0] getInst] getMaster]
