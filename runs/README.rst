@@ -139,7 +139,7 @@ run. Runs that stopped before extraction were not timed.
      - 10,427, 61.9%
    * - top-place-1
      - 2026-12-22
-     - 61835fb and work tree
+     - 9a8878a
      - place
      - -45.1
      - -45.1
@@ -149,7 +149,7 @@ run. Runs that stopped before extraction were not timed.
      - 120,862, 72%
    * - top-cts-1
      - 2026-12-22
-     - 61835fb and work tree
+     - 9a8878a
      - cts
      - -67.4
      - -795.5
@@ -159,7 +159,7 @@ run. Runs that stopped before extraction were not timed.
      - 120,862, 73%
    * - top-route-1
      - 2026-12-22
-     - 61835fb and work tree
+     - 9a8878a
      - route
      - 9.3
      - 0
