@@ -40,8 +40,8 @@ TOP_LAYOUT_ENV := BLOCK=hac_top BLOCK_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) \
 $(TOP_DIR)/synth.sum: $(SLICE_VIEW_FILES) FORCE
 	$(call write_sum,$@,$(TOP_RTL_FILES) $(TOP_SDC) $(SYNTHESIS_SCRIPT) $(SLICE_VIEW_FILES),$(TOOL_VERSIONS) $(VT_TAGS) $(SYNTH_DONT_USE))
 
-$(TOP_DIR)/synth/synth.v: MACRO_LIB_FILES = $(SLICE_LIB_SLOW)
-$(TOP_DIR)/synth/synth.v: CELL_LEF_FILES += $(SLICE_LEF)
+$(TOP_DIR)/synth/synth.v: private MACRO_LIB_FILES = $(SLICE_LIB_SLOW)
+$(TOP_DIR)/synth/synth.v: private CELL_LEF_FILES += $(SLICE_LEF)
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth.sum
 	$(call run_synthesis,hac_top,$(TOP_DIR)/synth,$(TOP_RTL_FILES),$(TOP_SDC))
 
