@@ -29,7 +29,7 @@ ci-function:
 	$(SIGNOFF) run signoff/hac_slice.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/hac_slice.function
 
 ci-flow:
-	$(MAKE) THREADS=$(THREADS) slice-route top-route
+	$(MAKE) THREADS=$(THREADS) slice-route top-route top-slice-typical
 	$(PYTHON) scripts/flow_gate.py $(BUILD) hac_slice hac_top
 
 ci-early: ci-flow
