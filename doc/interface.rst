@@ -3,9 +3,8 @@ Interface
 
 This document gives what the block shows at its ports and registers, with enough detail to
 build a model and a testbench from it alone. The sizing parameter ``LIGHTS`` (lights per pixel)
-is 4 in this revision. The RTL elaborates for 2 to 4; the two-beat declaration that 5 lights
-would need is specified below but not implemented. All times are in ``core_clk`` cycles unless
-a ``cfg_clk`` cycle is named.
+is 5 in this revision, and the RTL elaborates for 2 to 5. All times are in ``core_clk`` cycles
+unless a ``cfg_clk`` cycle is named.
 
 Clocks and resets
 -----------------
@@ -223,16 +222,41 @@ the quad is p = 2dy + dx.
 
 Tiles are declared in order, quads of a tile in increasing quad index ``{qy, qx}``, and a quad
 may be skipped. Consecutive tiles use alternate tile buffers, starting with buffer 0 after
-reset. At ``LIGHTS`` up to 4 every beat has group 0. A beat is dropped and counted in
-``ERR_RASTER`` when it starts a tile in the wrong buffer, has a quad index not above the
-previous one in its tile, or has group 1. A dropped beat that has ``last`` set still ends its
-tile if that tile is open. A beat that starts a tile in the wrong buffer is accepted only once
-the buffer that the next tile must use is free, and is then dropped. Within a tile only the
-first beat's tag counts, so a later beat with another tag still belongs to the open tile.
+reset. A beat is dropped and counted in ``ERR_RASTER`` when it starts a tile in the wrong
+buffer or has a quad index not above the previous one in its tile. A dropped beat that has
+``last`` set still ends its tile if that tile is open. A beat that starts a tile in the wrong
+buffer is accepted only once the buffer that the next tile must use is free, and is then
+dropped. Within a tile only the first beat's tag counts, so a later beat with another tag
+still belongs to the open tile.
 
-The ray unit may launch a quad's rays from the cycle after its beat transfers. The block
-accepts a beat that starts a tile only once that tile's buffer is free, so every accepted quad
-can complete.
+At ``LIGHTS`` up to 4 every beat has group 0, and a beat with group 1 is dropped and counted
+as well.
+
+At ``LIGHTS`` = 5 every quad takes two beats in a row, group 0 (lights 0 to 3) and then group 1
+(light 4 in slot 0, slots 1 to 3 ignored), with the same quad index. Only a group 0 beat can
+start a tile, and only a group 1 beat can end one, so ``last`` is ignored on a group 0 beat.
+The accepted beats are paired in order: a group 0 beat and the beat right after it form a pair
+when that beat has group 1 and the same quad index. A group 0 beat that is not followed so is
+dropped alone, and so is a group 1 beat that is not the second beat of a pair. A pair is then
+checked as one quad, against the rules above, and dropped whole when its first beat starts a
+tile in the wrong buffer or its quad index is not above the previous one. Every dropped beat
+counts once in ``ERR_RASTER``, so a dropped pair counts twice. For example, the beats (q3, g0),
+(q5, g0), (q5, g1), (q6, g1) declare quad 5 and drop the other two beats, counting 2.
+
+Pairing does not change when a tile opens or ends. Both happen as the beats are accepted,
+before the beat after them is known, so a group 0 beat that starts a tile opens it with its own
+tag even when it is then dropped alone, and the pair that follows belongs to that tile. A lone
+group 0 beat that opens a tile, followed by a lone group 1 beat with ``last``, gives a tile that
+declares nothing and is flushed with every pixel released as if declared with empty masks. A
+group 0 beat waits in the block for the beat after it, and is dropped and counted only when
+that beat has been accepted. While no tile is being declared, the port takes no beat, of either
+group, until the buffer that the next tile must use is free.
+
+The ray unit may launch a quad's rays from the cycle after its last beat transfers (the group 1
+beat at ``LIGHTS`` = 5). The block accepts a beat that starts a tile only once that tile's
+buffer is free, so every accepted quad can complete. At ``LIGHTS`` = 5 a quad counts as
+declared, for the results that wait for it, once both of its beats have been accepted and
+paired.
 
 Flush format
 ------------
@@ -396,7 +420,7 @@ are ignored. Every access takes one beat; a write applies only to byte lanes who
    * - 0x000
      - ``ID``
      - RO
-     - 0x4843_0401
+     - 0x4843_0501
      - 0x4843 in bits 31:16, ``LIGHTS`` in 15:8, revision 1 in 7:0
    * - 0x004
      - ``CONTROL``

@@ -13,7 +13,7 @@ how the block is built to do it.
 The block is built in ASAP7 at 1.2 GHz as a top level, ``hac_top``, with eight copies of one
 hardened slice, ``hac_slice``. Slice s owns every column x with x mod 8 = s of the 32x32 tile,
 so 128 pixels. It holds one merge lane per light, each with two 128x64 register-file macros, one
-for each tile buffer. With ``LIGHTS`` = 4 the block has 64 macros.
+for each tile buffer. With ``LIGHTS`` = 5 a slice has 10 macros and the block 80.
 
 Data flow
 ---------
@@ -28,7 +28,9 @@ packer, which pairs columns 2k and 2k + 1 into flush beats.
 
 The raster decoder registers each beat, sends it to the two slices that own the quad's columns,
 and sends a tile's last beat to all eight, which then treat their undeclared pixels as declared
-with empty masks.
+with empty masks. With five lights a quad comes as two beats, group 0 for lights 0 to 3 and
+group 1 for light 4. The decoder pairs them and sends both, and the owning slices declare the
+quad to all five lanes when the group 1 beat arrives.
 
 Slice interface
 ---------------
@@ -69,15 +71,19 @@ controller through one register.
    * - ``decl_valid``, ``decl_data``
      - in
      - 1, 144
-     - A raster beat as received, with the tile's tag. Sent to the slices that own one of the
-       quad's columns, and to every slice when ``last`` is set. A beat with ``group`` set
-       declares nothing and only ends the tile (the decoder sends one for a dropped last
-       beat)
+     - A raster beat in the raster format, with the tile's tag. Sent to the slices that own one
+       of the quad's columns, and to every slice when ``last`` is set. ``last`` is only set on
+       a beat that ends the tile, so never on a group 0 beat at five lights. A beat with
+       ``group`` and bit 24 (``RAST_END_ONLY``, pixel 0, slot 1, bit 0) both set declares
+       nothing and only ends the tile. The decoder sends one for a dropped beat that ends an
+       open tile, and clears bit 24 on every group 1 beat that declares a quad
    * - ``decl_credit``
      - out
      - 1
-     - A one-cycle pulse for each declaration that every lane has written or had no pixel in.
-       The top starts each slice's credit at 4
+     - A one-cycle pulse for each beat received: at once for a beat that puts nothing into
+       the declaration queues (a group 0 beat at five lights, a beat for other columns, an
+       end of tile), otherwise once every lane has written the declaration. The top starts
+       each slice's credit at 4
    * - ``ret_valid``, ``ret_data``, ``ret_last``
      - out
      - 1, 24, 1
@@ -87,7 +93,7 @@ controller through one register.
      - in
      - 1
      - A one-cycle pulse for each beat that the packer takes out of the slice's return queue.
-       The slice starts its credit at 8
+       The slice starts its credit at 2 x ``LIGHTS`` (10), two pixels
    * - ``err_tile``, ``err_undeclared``, ``err_unexpected``, ``err_duplicate``
      - out
      - ``LIGHTS`` each
@@ -104,14 +110,23 @@ range or its tile is not open. Otherwise it is sent when its quad is declared an
 same lane in that cycle. A head that cannot go waits, and only its own port waits with it.
 
 A quad counts as declared once the decoder has sent it, which the decoder shows per tile buffer
-as the index of the last quad sent and a flag for "last quad sent". A result whose quad index
-``{y[4:1], x[4:1]}`` is at or below that index, or whose tile has sent its last quad, may go. The
-decoder sends a declaration at least one cycle before any of its results can leave the
-arbiter, and the declaration reaches the slice in fewer cycles than the result, so the slice
-has always pushed the declaration before the result arrives.
+as the index of the last quad sent and a flag for "last quad sent". With five lights the quad
+is recorded only when its group 1 beat goes out, so a result for light 4 cannot overtake the
+beat that declares it. A result whose quad index ``{y[4:1], x[4:1]}`` is at or below that index,
+or whose tile has sent its last quad, may go. The decoder sends a declaration at least one cycle
+before any of its results can leave the arbiter, and the declaration reaches the slice in fewer
+cycles than the result, so the slice has always pushed the declaration before the result
+arrives.
 
-Credits: each of the 8 x ``LIGHTS`` lanes has a 4-bit counter at the top, starting at 8,
-lowered for each result sent and raised for each ``lane_credit`` pulse.
+A tile is open for the arbiter while the decoder holds its buffer and the packer's registered
+``tile_done`` for it is low. The tile therefore closes at the edge where its last flush beat
+transfers, as the Interface document gives, although the decoder frees the buffer one cycle
+later.
+
+Credits: each of the 8 x ``LIGHTS`` = 40 lanes has a credit count at the top, held as an 8-bit
+thermometer code, starting at 8, lowered for each result sent and raised for each
+``lane_credit`` pulse. The light field (3 bits) selects the lane directly, and a light of
+``LIGHTS`` or more reads no credit.
 
 Raster decoder
 --------------
@@ -124,13 +139,65 @@ and a result never waits for a quad that cannot be sent.
 
 A beat that starts a tile opens its buffer with the beat's tag as soon as it is accepted at
 the port, so a result that the ray unit returns in the next cycle already finds its tile open.
-Each beat leaves the buffer when the slices it goes to all have a declaration credit. The
-decoder then records the quad index and, for a last beat, the end of declaration. The buffer is
-free again once the packer has sent the tile's last flush beat, and its quad index and
-end-of-declaration flag are cleared then.
+With five lights only a group 0 beat starts a tile and only a group 1 beat ends one. The input
+side decides this for each beat as it arrives, before any pairing, so a group 0 beat that later
+turns out to be unpaired still opens its tile.
+
+Each beat leaves the buffer when the slices it goes to all have a declaration credit, and uses
+one credit of each. The decoder then records the quad index and, for a last beat, the end of
+declaration. A beat that breaks a rule is dropped instead and counted in ``ERR_RASTER``. A
+dropped beat that ends an open tile still goes to all eight slices, as an end of tile that
+declares nothing (``group`` and bit 24 set, quad 0xFF, masks 0), so a quad that was declared
+earlier keeps its records. The buffer is free again once the packer has sent the tile's last
+flush beat, and its quad index and end-of-declaration flag are cleared then.
+
+The packer registers ``tile_done`` before the decoder sees it. The path from ``flush_ready``
+through ``tile_done`` and the free rule to the ready register crossed the whole die in one
+cycle and missed by 45.1 ps at SS in the top's placed timing (top-place-1). With the register,
+a buffer becomes free for the next tile one cycle later, and the quad index and flag are
+cleared in that same cycle, before a beat for the new tile can be accepted. The arbiter masks
+the buffer with the registered ``tile_done``, so results see the tile close as before.
 
 The decoder's term for "the next tile's buffer is still flushing while a beat is offered for
 it" is a named net (``target_flushing``), so that a later revision can record it.
+
+Pairing with five lights
+------------------------
+
+The decoder's buffer holds two entries and shows both to the output side. A group 0 head waits
+until the second entry is filled. Its ready stays up while it waits: the buffer has room, and
+the waiting beat is either inside a tile or was accepted under a free rule that nothing but a
+new tile can undo. A pause in the raster stream between the two beats therefore only delays
+the pair. The output side then decides on the group 0 head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head and second entry
+     - Outcome
+   * - Group 0, second entry is group 1 with the same quad index, and the quad passes the
+       start and order checks
+     - The group 0 beat goes out now, and the group 1 beat in the next pop
+   * - Group 0, same pair, but the first beat started a tile in the wrong buffer or the quad
+       index is not above the last one sent
+     - Both beats are dropped, one a pop
+   * - Group 0, any other second entry
+     - The group 0 beat is dropped alone
+   * - Group 1 that is not the second beat of a pair
+     - Dropped alone, and sent as an end of tile if it has ``last`` and its tile is open
+
+The pair is checked once, as one quad, on its group 0 beat, and a register carries the verdict
+to the group 1 beat. The quad index and the end of declaration are recorded only when the group
+1 beat goes out. The decoder pops one entry a cycle, so at most one beat is dropped in a cycle
+and ``ERR_RASTER`` takes one pulse for each. A quad takes about three cycles at the port, two
+for its beats and one while the full buffer drops its ready, so about 770 cycles for the 256
+quads of a tile, well inside the 4,096 cycles that its results take.
+
+A group 0 beat goes out with ``last`` cleared, and a declaring group 1 beat with bit 24
+cleared, so the slices never have to look at the unused slots. Assertions in the decoder check
+that a group 0 beat goes out only as the first of a pair and is followed by its partner, that
+the quad progress never moves on a group 0 beat, and that the port stays open while a group 0
+head waits.
 
 Texture bus stages
 ------------------
@@ -159,6 +226,16 @@ of the column's two pixels (rows 2qy and 2qy + 1) and their two expected masks f
 Each lane writes its entries in order, one record a cycle, so it needs two write cycles for an
 entry. Lanes do not move in lockstep. The slice retires a declaration, and pulses
 ``decl_credit``, once no lane still holds it.
+
+With five lights the declaration is the pair of beats. The group 0 beat only loads a holding
+register with the column's masks for slots 0 to 3 (64 flops) and returns its credit at once.
+The group 1 beat then pushes the entry into all five queues: lanes 0 to 3 take their masks
+from the holding register (slot = light) and lane 4 from slot 0 of the group 1 beat. The
+declared bits are set by that push, so a pixel can only be released once all five lanes have
+their declaration. One holding register is enough because the decoder sends a quad's two beats
+one after the other with no other beat between them, which assertions in the slice check. The
+end-of-tile beat that declares nothing is told from a declaring group 1 beat by bit 24, and
+pushes nothing.
 
 A last beat also marks the tile's buffer as ended in the slice. A pixel that is not declared
 when the buffer is ended is released with empty masks and is never read.
@@ -211,17 +288,20 @@ A release of a declared pixel takes the read slot of every lane in one cycle. Th
 registers the records, computes visibility by table and the mean by dividing the sum by the
 hit count (1 to 8) with a remainder for the rounding, and converts it to FP16. The results go
 into a return stage that sends one light a beat while the slice has return credit. A release
-waits while the return path cannot take a whole pixel.
+reserves ``LIGHTS`` beats of credit, out of 2 x ``LIGHTS`` (10), and waits while the return path
+cannot take a whole pixel.
 
 Packer
 ------
 
-The packer has one return queue of 8 beats for each slice. It takes pixels in raster order:
-for row y and k = 0 to 15, the pixel of slice (2k) mod 8 and then that of slice (2k + 1) mod 8.
-Once both pixels are complete it forms the flush beat in the flush register, which holds it
-until ``flush_ready``. It counts beats to give ``flush_addr`` and ``flush_last``, and frees the
-tile's buffer when the last beat transfers. The tile tag comes from the decoder's record of the
-buffer.
+The packer has one return queue of 2 x ``LIGHTS`` beats (10) for each slice, so two pixels. It
+takes pixels in raster order: for row y and k = 0 to 15, the pixel of slice (2k) mod 8 and then
+that of slice (2k + 1) mod 8. Once both pixels are complete it forms the flush beat in the flush
+register, which holds it until ``flush_ready``. Light l of a pixel goes to bits 24l + 23 to 24l,
+and bits 127 to 24 x ``LIGHTS`` (120) are 0. It counts beats to give ``flush_addr`` and
+``flush_last``, and raises ``tile_done`` for the tile's buffer from a register in the cycle after
+the last beat transfers (see the raster decoder for the reason). The tile tag comes from the
+decoder's record of the buffer.
 
 Configuration block
 -------------------
@@ -292,3 +372,16 @@ RTL freeze
 
 The RTL is frozen at commit d70f5bb, the first whose bench passes at sign-off. A later change
 to ``rtl/`` needs a reason from a report, a review case or a failing test, and is listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``LIGHTS`` = 5, with the two-beat declaration of a quad in the decoder and the slice,
+       and every width and count that assumed at most four lights
+     - The first synthesis counts in "Size and the number of lights", which put 5 lights
+       nearest the planned size
+   * - The packer's ``tile_done`` registered before the decoder
+     - The path from ``flush_ready`` to the decoder's ready register missed by 45.1 ps at SS
+       in the top's placed timing (top-place-1)

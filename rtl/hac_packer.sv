@@ -1,7 +1,8 @@
 // Packer. Each slice returns its released pixels, one light a beat, into a
 // return queue of its own. The packer walks the tile in raster order, pairs
 // the pixels of slices (2k) mod 8 and (2k + 1) mod 8 into one flush beat once
-// both are complete, and frees the tile buffer when the last beat transfers.
+// both are complete, and frees the tile buffer in the cycle after the last beat
+// transfers.
 module hac_packer
   import hac_pkg::*;
 (
@@ -26,7 +27,7 @@ module hac_packer
   input  logic                              flush_ready
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = RETURN_QUEUE_DEPTH;
   localparam int PIXEL_BITS = 128;
 
   logic [SLICES-1:0]                  pixel_ready;
@@ -40,7 +41,7 @@ module hac_packer
     logic [3:0]                           count;
     logic [3:0]                           write_slot;
     logic [3:0]                           owed;
-    logic [1:0]                           light_in;
+    logic [2:0]                           light_in;
 
     assign write_slot = pixel_pop[s] ? count - 4'(LIGHTS) : count;
 
@@ -78,13 +79,13 @@ module hac_packer
     // Beats of a pixel arrive together, light 0 first
     always_ff @(posedge clk) begin
       if (reset) begin
-        light_in <= 2'd0;
+        light_in <= 3'd0;
       end else if (ret_valid[s]) begin
-        light_in <= ret_last[s] ? 2'd0 : light_in + 2'd1;
+        light_in <= ret_last[s] ? 3'd0 : light_in + 3'd1;
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) ret_valid[s] |-> ret_last[s] == (light_in == 2'(LIGHTS - 1)));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) ret_valid[s] |-> ret_last[s] == (light_in == 3'(LIGHTS - 1)));
     assert property (@(posedge clk) disable iff (reset !== 1'b0) ret_valid[s] |-> count < 4'(QUEUE_DEPTH) || pixel_pop[s]);
     assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 4'(QUEUE_DEPTH));
     assert property (@(posedge clk) disable iff (reset !== 1'b0) owed <= 4'(QUEUE_DEPTH));
@@ -175,8 +176,23 @@ module hac_packer
     end
   end
 
-  assign tile_done[0] = flush_valid & flush_ready & flush_last & ~flush_buffer;
-  assign tile_done[1] = flush_valid & flush_ready & flush_last & flush_buffer;
+  // Buffer release
+  // Registered to keep flush_ready off the decoder's ready logic, which it
+  // reached through the buffer's free rule. The decoder closes the tile
+  // toward the arbiter with this register, so a buffer is only free for new
+  // beats one cycle later.
+  logic last_transfer;
+
+  assign last_transfer = flush_valid & flush_ready & flush_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_done <= 2'b00;
+    end else begin
+      tile_done[0] <= last_transfer & ~flush_buffer;
+      tile_done[1] <= last_transfer & flush_buffer;
+    end
+  end
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0) flush_valid & ~flush_ready |=> flush_valid & $stable(flush_data) & $stable(flush_addr));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) skid_valid |-> flush_valid);

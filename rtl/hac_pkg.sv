@@ -1,7 +1,10 @@
 package hac_pkg;
 
-  // Lights per pixel, the sizing parameter (2 to 4 here)
-  localparam int LIGHTS = 4;
+  // Lights per pixel, the sizing parameter (2 to 5)
+  localparam int LIGHTS = 5;
+
+  // Raster beats of a quad, one for each group of four lights
+  localparam int GROUPS = (LIGHTS + 3) / 4;
 
   // Tile and slice geometry
   localparam int TILE_SIZE = 32;
@@ -30,6 +33,10 @@ package hac_pkg;
   localparam int RAST_GROUP = 15;
   localparam int RAST_MASK = 16;
 
+  // Marks a beat on the declaration bus that only ends its tile: group 1
+  // with bit 0 of pixel 0, slot 1, which no light reads on a group 1 beat
+  localparam int RAST_END_ONLY = RAST_MASK + 8;
+
   // Record word in a tile RAM
   localparam int REC_BITS = 64;
   localparam int REC_EXPECTED = 0;
@@ -46,6 +53,7 @@ package hac_pkg;
   // Queue depths
   localparam int LANE_QUEUE_DEPTH = 8;
   localparam int DECL_QUEUE_DEPTH = 4;
+  localparam int RETURN_QUEUE_DEPTH = 2 * LIGHTS;
 
   localparam logic [15:0] FP16_INFINITY = 16'h7C00;
   localparam logic [12:0] FIXED_CEILING = 13'd8191;

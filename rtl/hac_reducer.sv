@@ -27,7 +27,7 @@ module hac_reducer
   localparam int LIGHT_BITS = (LIGHTS > 2) ? $clog2(LIGHTS) : 1;
   localparam int DIVIDE_STAGES = 4;
   localparam int DIVIDE_BITS = 16 / DIVIDE_STAGES;
-  localparam logic [3:0] CREDITS = 4'd8;
+  localparam logic [3:0] CREDITS = 4'(RETURN_QUEUE_DEPTH);
 
   // floor(255 (e - h) / e + 1/2), and 255 for e = 0
   typedef logic [8:0][8:0][7:0] visibility_table_t;

@@ -35,17 +35,16 @@ module hac_result_arbiter
 
   // Credits of each lane as a thermometer code, bit k set while more than k
   // are left. The send decision reads bits 0 to 3 directly, and the update is
-  // a shift by the number sent, without a subtractor on the late path. Lanes
-  // are padded to four lights so that a light field indexes them.
+  // a shift by the number sent, without a subtractor on the late path.
   localparam int DEPTH = LANE_QUEUE_DEPTH;
 
-  logic [SLICES-1:0][3:0][DEPTH-1:0] credit;
-  logic [SLICES-1:0][3:0][DEPTH-1:0] credit_next;
-  logic [SLICES-1:0][LIGHTS-1:0]     lane_credit_q;
+  logic [SLICES-1:0][LIGHTS-1:0][DEPTH-1:0] credit;
+  logic [SLICES-1:0][LIGHTS-1:0][DEPTH-1:0] credit_next;
+  logic [SLICES-1:0][LIGHTS-1:0]            lane_credit_q;
 
   logic [3:0][2:0]          head_slice;
-  logic [3:0][1:0]          head_light;
-  logic [3:0][4:0]          head_lane;
+  logic [3:0][2:0]          head_light;
+  logic [3:0][5:0]          head_lane;
   logic [3:0][TAG_BITS-1:0] head_tag;
   logic [3:0][7:0]          head_quad;
   logic [3:0]               light_ok;
@@ -61,13 +60,13 @@ module hac_result_arbiter
     logic buffer;
 
     assign head_slice[i] = head_data[i][RES_X +: 3];
-    assign head_light[i] = head_data[i][RES_LIGHT +: 2];
+    assign head_light[i] = head_data[i][RES_LIGHT +: 3];
     assign head_lane[i] = {head_slice[i], head_light[i]};
     assign head_tag[i] = head_data[i][RES_TAG +: TAG_BITS];
     assign head_quad[i] = {head_data[i][RES_Y + 1 +: 4], head_data[i][RES_X + 1 +: 4]};
     assign buffer = head_tag[i][0];
 
-    assign light_ok[i] = (head_data[i][RES_LIGHT +: 3] < 3'(LIGHTS));
+    assign light_ok[i] = (head_light[i] < 3'(LIGHTS));
     assign open_ok[i] = tile_open[buffer] & (tile_tag[buffer] == head_tag[i]);
     assign declared[i] = all_sent[buffer] | (quad_sent[buffer] & (head_quad[i] <= last_quad[buffer]));
     assign eligible[i] = head_valid[i] & light_ok[i] & open_ok[i] & declared[i];
@@ -75,7 +74,15 @@ module hac_result_arbiter
     assign drop_light[i] = head_valid[i] & ~light_ok[i];
     assign drop_tile[i] = head_valid[i] & light_ok[i] & ~open_ok[i];
 
-    assign lane_has[i] = credit[head_slice[i]][head_light[i]][3:0];
+    // A light out of range reads no credit; its head is dropped anyway
+    always_comb begin
+      lane_has[i] = 4'd0;
+      for (int l = 0; l < LIGHTS; l++) begin
+        if (head_light[i] == 3'(l)) begin
+          lane_has[i] = credit[head_slice[i]][l][3:0];
+        end
+      end
+    end
   end
 
   // Eligible heads of lower ports that go to the same lane
@@ -98,14 +105,14 @@ module hac_result_arbiter
   // lowest-ranked eligible heads.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      for (int l = 0; l < 4; l++) begin
+      for (int l = 0; l < LIGHTS; l++) begin
         logic [4:1]       taken_at_least;
         logic [DEPTH-1:0] left;
 
         taken_at_least = '0;
         for (int i = 0; i < 4; i++) begin
           for (int n = 1; n <= 4; n++) begin
-            if (send[i] & (head_lane[i] == 5'({s[2:0], l[1:0]})) & (rank[i] == 2'(n - 1))) begin
+            if (send[i] & (head_lane[i] == 6'({s[2:0], l[2:0]})) & (rank[i] == 2'(n - 1))) begin
               taken_at_least[n] = 1'b1;
             end
           end
@@ -120,9 +127,7 @@ module hac_result_arbiter
           end
         end
 
-        if (l >= LIGHTS) begin
-          credit_next[s][l] = '0;
-        end else if (lane_credit_q[s][l]) begin
+        if (lane_credit_q[s][l]) begin
           credit_next[s][l] = {left[DEPTH-2:0], 1'b1};
         end else begin
           credit_next[s][l] = left;
@@ -135,8 +140,8 @@ module hac_result_arbiter
     if (reset) begin
       lane_credit_q <= '0;
       for (int s = 0; s < SLICES; s++) begin
-        for (int l = 0; l < 4; l++) begin
-          credit[s][l] <= (l < LIGHTS) ? {DEPTH{1'b1}} : '0;
+        for (int l = 0; l < LIGHTS; l++) begin
+          credit[s][l] <= {DEPTH{1'b1}};
         end
       end
     end else begin
@@ -168,7 +173,7 @@ module hac_result_arbiter
       always_comb begin
         taken = 4'd0;
         for (int i = 0; i < 4; i++) begin
-          taken = taken + 4'(send[i] & (head_lane[i] == 5'({s[2:0], l[1:0]})));
+          taken = taken + 4'(send[i] & (head_lane[i] == 6'({s[2:0], l[2:0]})));
         end
       end
 

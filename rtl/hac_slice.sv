@@ -2,7 +2,9 @@
 // results and declarations from the spine are registered first. Each light has
 // an ingress queue, a declaration queue and a merge lane with its two tile
 // RAMs; the scoreboard releases words in raster order to the reducer, which
-// returns one light a beat.
+// returns one light a beat. With five lights a quad arrives as a group 0 beat
+// and then its group 1 beat; the slice holds the first beat's masks and
+// declares the quad to every lane with the second.
 module hac_slice
   import hac_pkg::*;
 (
@@ -114,8 +116,98 @@ module hac_slice
   assign decl_tag = input_decl[RAST_TAG +: TAG_BITS];
   assign decl_owned = decl_qx[1:0] == slice_id[2:1];
 
-  // A group 1 beat declares only lights 4 and up
-  assign push_valid = input_decl_valid && decl_owned && !input_decl[RAST_GROUP];
+  logic decl_group;
+
+  assign decl_group = input_decl[RAST_GROUP];
+
+  // Masks of pixels p = dx (row 2qy) and p = 2 + dx (row 2qy + 1), by slot
+  logic [3:0][7:0] beat_mask_even;
+  logic [3:0][7:0] beat_mask_odd;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign beat_mask_even[slot] = slice_id[0] ? input_decl[RAST_MASK + 8 * (4 + slot) +: 8]
+                                              : input_decl[RAST_MASK + 8 * slot +: 8];
+    assign beat_mask_odd[slot] = slice_id[0] ? input_decl[RAST_MASK + 8 * (12 + slot) +: 8]
+                                             : input_decl[RAST_MASK + 8 * (8 + slot) +: 8];
+  end
+
+  // Lane masks, from the pushed beat or from the held group 0 beat
+  logic [LIGHTS-1:0][7:0] lane_mask_even;
+  logic [LIGHTS-1:0][7:0] lane_mask_odd;
+
+  if (GROUPS > 1) begin : g_two_beats
+    logic            decl_end_only;
+    logic            hold;
+    logic [3:0][7:0] held_even;
+    logic [3:0][7:0] held_odd;
+
+    // A group 1 beat with the end-only mark declares nothing and only ends
+    // its tile. The decoder sends a quad's two beats to its owners one after
+    // the other, with nothing between them, so one holding register is enough.
+    assign decl_end_only = decl_group && input_decl[RAST_END_ONLY];
+    assign hold = input_decl_valid && decl_owned && !decl_group;
+    assign push_valid = input_decl_valid && decl_owned && decl_group && !decl_end_only;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        held_even <= '0;
+        held_odd <= '0;
+      end else if (hold) begin
+        held_even <= beat_mask_even;
+        held_odd <= beat_mask_odd;
+      end
+    end
+
+    for (genvar l = 0; l < LIGHTS; l++) begin : g_lane_mask
+      if (l < 4) begin : g_held
+        assign lane_mask_even[l] = held_even[l];
+        assign lane_mask_odd[l] = held_odd[l];
+      end else begin : g_beat
+        assign lane_mask_even[l] = beat_mask_even[l - 4];
+        assign lane_mask_odd[l] = beat_mask_odd[l - 4];
+      end
+    end
+
+`ifndef SYNTHESIS
+    // Pairing as seen by an owning slice
+    logic       held_valid;
+    logic [7:0] held_quad;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        held_valid <= 1'b0;
+        held_quad <= '0;
+      end else if (hold) begin
+        held_valid <= 1'b1;
+        held_quad <= {decl_qy, decl_qx};
+      end else if (push_valid) begin
+        held_valid <= 1'b0;
+      end
+    end
+
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      input_decl_valid && !decl_group |-> !input_decl[RAST_LAST]);
+
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      hold |-> !held_valid);
+
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      input_decl_valid && held_valid |-> push_valid);
+
+    assert property (@(posedge core_clk) disable iff (!rst_n)
+      push_valid |-> held_valid && held_quad == {decl_qy, decl_qx});
+`endif
+  end else begin : g_one_beat
+    // Every declaration is a group 0 beat, and a group 1 beat only ends its
+    // tile
+    assign push_valid = input_decl_valid && decl_owned && !decl_group;
+
+    for (genvar l = 0; l < LIGHTS; l++) begin : g_lane_mask
+      assign lane_mask_even[l] = beat_mask_even[l];
+      assign lane_mask_odd[l] = beat_mask_odd[l];
+    end
+  end
+
   assign push_buffer = decl_tag[0];
   assign push_base = {decl_qy, decl_qx[3:2]};
   assign end_valid = input_decl_valid && input_decl[RAST_LAST];
@@ -160,8 +252,6 @@ module hac_slice
     logic                        check_buffer;
     logic [ADDR_BITS-1:0]        check_word;
     logic                        check_pending;
-    logic [7:0]                  mask_even;
-    logic [7:0]                  mask_odd;
 
     hac_lane_queue #(
       .WIDTH (ENTRY_BITS)
@@ -175,20 +265,14 @@ module hac_slice
       .head        (head)
     );
 
-    // Pixels p = dx (row 2qy) and p = 2 + dx (row 2qy + 1), slot l
-    assign mask_even = slice_id[0] ? input_decl[RAST_MASK + 8 * (4 + l) +: 8]
-                                   : input_decl[RAST_MASK + 8 * l +: 8];
-    assign mask_odd = slice_id[0] ? input_decl[RAST_MASK + 8 * (12 + l) +: 8]
-                                  : input_decl[RAST_MASK + 8 * (8 + l) +: 8];
-
     hac_decl_queue u_decl_queue (
       .clk            (core_clk),
       .rst_n          (rst_n),
       .push           (push_valid),
       .push_buffer    (push_buffer),
       .push_base      (push_base),
-      .push_mask_even (mask_even),
-      .push_mask_odd  (mask_odd),
+      .push_mask_even (lane_mask_even[l]),
+      .push_mask_odd  (lane_mask_odd[l]),
       .request        (decl_request),
       .head_buffer    (decl_buffer),
       .head_word      (decl_word),
@@ -247,9 +331,10 @@ module hac_slice
     );
   end
 
-  // Declaration credits. Every lane gets every declaration that has pixels
-  // here, in order, so a lane whose count equals the outstanding count still
-  // holds the oldest one.
+  // Declaration credits, one for each beat. Every lane gets every declaration
+  // that has pixels here, in order, so a lane whose count equals the
+  // outstanding count still holds the oldest one. A beat that pushes nothing,
+  // a held group 0 beat among them, returns its credit at once.
   logic [DECL_QUEUE_DEPTH-1:0] outstanding;
   logic                        retire;
   logic                        no_pixels;
