@@ -52,7 +52,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 28,
+    "seconds": 41,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
@@ -62,7 +62,8 @@
       "+test=axi +seed=6",
       "+test=errors +seed=7",
       "+test=directed +seed=8",
-      "+test=stress +seed=9"
+      "+test=stress +seed=9",
+      "+test=raster +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

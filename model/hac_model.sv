@@ -104,6 +104,8 @@ package hac_model_pkg;
     int         tile_number [2];
     bit         declaring;
     int         declaring_buffer;
+    bit         holding;
+    logic [143:0] held_beat;
     int         next_buffer;
     int         tiles_started;
 
@@ -149,6 +151,8 @@ package hac_model_pkg;
       end
       declaring = 0;
       declaring_buffer = 0;
+      holding = 0;
+      held_beat = '0;
       next_buffer = 0;
       flush_order.delete();
       flush_beat = 0;
@@ -168,16 +172,17 @@ package hac_model_pkg;
     endfunction
 
     // Raster beats
-    function void declare_quad(int buffer, logic [143:0] beat);
-      int qx = beat[RAST_QX +: 4];
-      int qy = beat[RAST_QY +: 4];
+    function void declare_quad(int buffer, logic [143:0] first, logic [143:0] second);
+      int qx = first[RAST_QX +: 4];
+      int qy = first[RAST_QY +: 4];
       for (int p = 0; p < 4; p++) begin
         int x = 2 * qx + p % 2;
         int y = 2 * qy + p / 2;
         int pixel = 32 * y + x;
         declared[buffer][pixel] = 1;
         for (int light = 0; light < LIGHTS; light++) begin
-          expected[buffer][pixel][light] = beat[RAST_MASK + 8 * (4 * p + light) +: 8];
+          logic [143:0] beat = (light < 4) ? first : second;
+          expected[buffer][pixel][light] = beat[RAST_MASK + 8 * (4 * p + light % 4) +: 8];
           received[buffer][pixel][light] = '0;
           hit_mask[buffer][pixel][light] = '0;
           minimum[buffer][pixel][light] = FP16_INFINITY[14:0];
@@ -193,44 +198,91 @@ package hac_model_pkg;
       next_buffer = 1 - buffer;
     endfunction
 
-    // Returns 0 when a beat that starts a tile was taken while its buffer was open
-    function bit raster(logic [143:0] beat);
-      logic [5:0] beat_tag = beat[RAST_TAG +: 6];
-      bit last = beat[RAST_LAST];
-      bit group = beat[RAST_GROUP];
-      int quad = beat[RAST_QX +: 8];
+    // A beat dropped on its own still ends the open tile with its last bit, except that
+    // group 0 carries no last at five lights
+    function void drop_single(logic [143:0] beat);
+      int buffer = declaring_buffer;
+      error(ERR_RASTER);
+      if (!declaring || !beat[RAST_LAST]) return;
+      if (LIGHTS > 4 && !beat[RAST_GROUP]) return;
+      end_tile(buffer);
+      release_waiting(buffer);
+    endfunction
+
+    // A tile opens at its first accepted beat, with that beat's tag
+    function void open_tile(logic [5:0] beat_tag);
+      int buffer = beat_tag[0];
+      open[buffer] = 1;
+      ended[buffer] = 0;
+      tag[buffer] = beat_tag;
+      last_quad[buffer] = -1;
+      tile_number[buffer] = tiles_started++;
+      foreach (declared[buffer][p]) declared[buffer][p] = 0;
+      declaring = 1;
+      declaring_buffer = buffer;
+      flush_order.push_back(buffer);
+    endfunction
+
+    // A quad from its group 0 beat and, at five lights, its group 1 beat
+    function void take_quad(logic [143:0] first, logic [143:0] second, int beats);
+      logic [5:0] beat_tag = first[RAST_TAG +: 6];
+      bit last = second[RAST_LAST];
+      int index = first[RAST_QX +: 8];
       int buffer;
 
       if (!declaring) begin
         buffer = beat_tag[0];
-        if (buffer != next_buffer || group) begin
-          error(ERR_RASTER);
-          return 1;
+        if (buffer != next_buffer) begin
+          repeat (beats) error(ERR_RASTER);
+          return;
         end
-        if (open[buffer]) begin
-          message = $sformatf("raster beat starting a tile accepted while buffer %0d is open", buffer);
-          return 0;
-        end
-        open[buffer] = 1;
-        ended[buffer] = 0;
-        tag[buffer] = beat_tag;
-        last_quad[buffer] = -1;
-        tile_number[buffer] = tiles_started++;
-        foreach (declared[buffer][p]) declared[buffer][p] = 0;
-        declaring = 1;
-        declaring_buffer = buffer;
-        flush_order.push_back(buffer);
-        declare_quad(buffer, beat);
+        open_tile(beat_tag);
+        declare_quad(buffer, first, second);
       end else begin
         buffer = declaring_buffer;
-        if (group || quad <= last_quad[buffer]) begin
-          error(ERR_RASTER);
-        end else begin
-          declare_quad(buffer, beat);
-        end
+        if (index <= last_quad[buffer]) repeat (beats) error(ERR_RASTER);
+        else declare_quad(buffer, first, second);
       end
       if (last) end_tile(buffer);
       release_waiting(buffer);
+    endfunction
+
+    // Returns 0 when a group 0 beat was taken with no tile being declared while the buffer
+    // that the next tile must use was still open
+    function bit raster(logic [143:0] beat);
+      bit group = beat[RAST_GROUP];
+
+      if (!group && !declaring && open[next_buffer]) begin
+        message = $sformatf("raster beat taken with no tile being declared while buffer %0d is open",
+                            next_buffer);
+        return 0;
+      end
+
+      if (LIGHTS <= 4) begin
+        if (group) drop_single(beat);
+        else take_quad(beat, beat, 1);
+        return 1;
+      end
+
+      // Pairs of accepted beats in order
+      if (holding) begin
+        holding = 0;
+        if (group && beat[RAST_QX +: 8] == held_beat[RAST_QX +: 8]) begin
+          take_quad(held_beat, beat, 2);
+          return 1;
+        end
+        drop_single(held_beat);
+      end
+      if (group) begin
+        drop_single(beat);
+      end else begin
+        // The tile opens now, even if this beat is later dropped alone
+        if (!declaring && beat[RAST_TAG] == next_buffer[0]) begin
+          open_tile(beat[RAST_TAG +: 6]);
+        end
+        holding = 1;
+        held_beat = beat;
+      end
       return 1;
     endfunction
 
@@ -376,7 +428,7 @@ package hac_model_pkg;
     endfunction
 
     function bit idle();
-      return flush_order.size() == 0 && !declaring;
+      return flush_order.size() == 0 && !declaring && !holding;
     endfunction
 
     // Registers

@@ -229,7 +229,11 @@ module hac_tb;
   int idle_beat;
   int idle_other;
 
-  // Tile generation
+  // Tile generation. Masks are drawn for five lights whatever LIGHTS is, and a quad takes
+  // two beats at five lights
+  localparam int MASK_LIGHTS = 5;
+  localparam int QUAD_BEATS = (LIGHTS > 4) ? 2 : 1;
+
   localparam int MASK_BALANCED = 0;
   localparam int MASK_MIXED    = 1;
   localparam int MASK_FULL     = 2;
@@ -357,6 +361,25 @@ module hac_tb;
     return data;
   endfunction
 
+  // A quad's beat of one group. Slots 1 to 3 of group 1 carry noise, since no light uses them
+  function automatic logic [143:0] declaration(int quad, logic [5:0] tag, bit last, bit group,
+                                               logic [7:0] masks [4][MASK_LIGHTS]);
+    logic [143:0] data = make_beat(quad, tag, last, group);
+    for (int p = 0; p < 4; p++) begin
+      if (group) begin
+        data[RAST_MASK + 32 * p +: 32] = random32();
+        data[RAST_MASK + 32 * p +: 8] = masks[p][4];
+      end else begin
+        for (int l = 0; l < 4; l++) data[RAST_MASK + 8 * (4 * p + l) +: 8] = masks[p][l];
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic int invalid_light();
+    return LIGHTS + random_below(8 - LIGHTS);
+  endfunction
+
   function automatic logic [15:0] random_distance();
     int pick = random_below(100);
     logic [15:0] code;
@@ -383,10 +406,12 @@ module hac_tb;
     return mask;
   endfunction
 
-  // Sample counts of the four lights; every balanced pixel has sixteen
-  function automatic void pixel_masks(output logic [7:0] masks [4]);
+  // Sample counts of the lights. A balanced pixel has sixteen over lights 0 to 3 and none
+  // for light 4
+  function automatic void pixel_masks(output logic [7:0] masks [MASK_LIGHTS]);
     int counts [4];
     int pick;
+    foreach (masks[l]) masks[l] = '0;
     case (mask_style)
       MASK_BALANCED: begin
         pick = random_below(100);
@@ -401,7 +426,7 @@ module hac_tb;
           counts[i] = counts[j];
           counts[j] = swap;
         end
-        foreach (masks[l]) masks[l] = random_mask(counts[l]);
+        foreach (counts[l]) masks[l] = random_mask(counts[l]);
       end
       MASK_FULL: foreach (masks[l]) masks[l] = 8'hFF;
       MASK_SPARSE: foreach (masks[l]) masks[l] = chance(50) ? 8'h00 : random_mask(1 + random_below(8));
@@ -431,6 +456,17 @@ module hac_tb;
     beats_queued++;
   endfunction
 
+  // A quad's beats, group 1 right behind group 0 at five lights, where group 0 may carry a
+  // last bit that must be ignored. Returns the number of the quad's last beat
+  function automatic int push_quad(int quad, logic [5:0] tag, bit last, logic [7:0] masks [4][MASK_LIGHTS],
+                                   int gap, bit group0_last = 0);
+    for (int group = 0; group < QUAD_BEATS; group++) begin
+      bit beat_last = (group == QUAD_BEATS - 1) ? last : group0_last;
+      push_beat(declaration(quad, tag, beat_last, 1'(group), masks), (group == 0) ? gap : -1);
+    end
+    return beats_queued - 1;
+  endfunction
+
   // Reorder within blocks of a window, so that results leave out of order but no result
   // drifts far, which would stretch the tail of its tile
   function automatic void shuffle(ref ray_item_t items [$], input int window);
@@ -451,12 +487,11 @@ module hac_tb;
     int buffer = bench_next_buffer;
     logic [5:0] tag = new_tag(buffer);
     int quads [$];
-    int first_beat;
     int quad_beat [256];
     ray_item_t items [$];
     ray_item_t front [$];
     ray_item_t back [$];
-    logic [7:0] tile_masks [256][4][4];
+    logic [7:0] tile_masks [256][4][MASK_LIGHTS];
     int victims;
 
     bench_next_buffer = 1 - buffer;
@@ -466,33 +501,38 @@ module hac_tb;
       if (q == 0 || !chance(skip_percent)) quads.push_back(q);
     end
 
-    // Raster errors ahead of the tile and inside it
+    // Raster errors ahead of the tile and inside it. At five lights the beat ahead is dropped
+    // alone or, with its group 1 beat, as a pair
     if (inject_errors) begin
-      push_beat(make_beat(random_below(256), new_tag(1 - buffer), 1'b0, 1'b0), 0);
+      int quad = random_below(256);
+      push_beat(make_beat(quad, new_tag(1 - buffer), 1'b0, 1'b0), 0);
+      if (LIGHTS > 4 && chance(50)) push_beat(make_beat(quad, new_tag(1 - buffer), 1'b0, 1'b1), -1);
     end
 
-    first_beat = beats_queued;
     foreach (quads[i]) begin
-      logic [143:0] beat;
       bit last = (i == quads.size() - 1) && !inject_errors;
-      beat = make_beat(quads[i], tag, last, 1'b0);
-      for (int p = 0; p < 4; p++) begin
-        logic [7:0] masks [4];
-        pixel_masks(masks);
-        for (int l = 0; l < 4; l++) begin
-          tile_masks[quads[i]][p][l] = masks[l];
-          beat[RAST_MASK + 8 * (4 * p + l) +: 8] = masks[l];
-        end
-      end
-      quad_beat[quads[i]] = beats_queued;
-      push_beat(beat, (i == 0) ? 0 : raster_gap);
+      for (int p = 0; p < 4; p++) pixel_masks(tile_masks[quads[i]][p]);
+      quad_beat[quads[i]] = push_quad(quads[i], tag, last, tile_masks[quads[i]], (i == 0) ? 0 : raster_gap,
+                                      inject_errors && chance(10));
       if (inject_errors && i == 2) begin
         push_beat(make_beat(quads[1], tag, 1'b0, 1'b0), 0);
         push_beat(make_beat(quads[2] + 1 < 256 ? quads[2] + 1 : quads[2], tag, 1'b0, 1'b1), 0);
+        if (LIGHTS > 4) begin
+          push_beat(make_beat(quads[1], tag, 1'b0, 1'b0), 0);
+          push_beat(make_beat(quads[1], tag, 1'b0, 1'b1), -1);
+        end
       end
     end
+
+    // The tile ends on a dropped beat: at five lights a group 1 beat alone, or a pair
     if (inject_errors) begin
-      push_beat(make_beat(quads[quads.size() - 1], tag, 1'b1, 1'b0), 0);
+      int quad = quads[quads.size() - 1];
+      if (LIGHTS > 4 && chance(50)) begin
+        push_beat(make_beat(quad, tag, 1'b0, 1'b0), 0);
+        push_beat(make_beat(quad, tag, 1'b1, 1'b1), -1);
+      end else begin
+        push_beat(make_beat(quad, tag, 1'b1, 1'(LIGHTS > 4)), 0);
+      end
     end
 
     // Results of every declared sample
@@ -507,7 +547,7 @@ module hac_tb;
             if (tile_masks[q][p][l][s]) begin
               ray_item_t item;
               item.data = make_result(x, y, l, s, chance(percent), random_distance(), tag);
-              item.beat = early_results ? first_beat : quad_beat[q];
+              item.beat = early_results ? quad_beat[quads[0]] : quad_beat[q];
               item.gap = 0;
               items.push_back(item);
             end
@@ -554,7 +594,7 @@ module hac_tb;
             end
           end
           default: begin
-            item.data = make_result(x, y, 4 + random_below(4), random_below(8), 1'b0, 16'h0, tag);
+            item.data = make_result(x, y, invalid_light(), random_below(8), 1'b0, 16'h0, tag);
             front.push_back(item);
             item.data = make_result(x, y, 0, 0, 1'b0, 16'h0, tag ^ 6'b000010);
             front.push_back(item);
@@ -995,10 +1035,15 @@ module hac_tb;
     else flush_ready = chance(flush_percent);
 
     // A probe closes once its window has passed
+    // At five lights a quad takes about three cycles at the decoder, which leaves the lane
+    // one free write cycle in three, so its merges let a few more results in. There the
+    // probe only bounds the count, which still catches a lane that takes fewer.
     if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + PROBE_WINDOW) begin
-      if (probe_taken != PROBE_RESULTS)
-        fail($sformatf("ports took %0d results for slice %0d light %0d while the slice wrote declarations, expected %0d",
-                       probe_taken, probe_queue[0].slice, probe_queue[0].light, PROBE_RESULTS));
+      if (LIGHTS <= 4 ? probe_taken != PROBE_RESULTS
+                      : probe_taken < PROBE_RESULTS || probe_taken > PROBE_RESULTS + PROBE_WINDOW / 2)
+        fail($sformatf("ports took %0d results for slice %0d light %0d while the slice wrote declarations, expected %0d%s",
+                       probe_taken, probe_queue[0].slice, probe_queue[0].light, PROBE_RESULTS,
+                       LIGHTS <= 4 ? "" : " or up to half the window more"));
       probe_queue.pop_front();
       probe_open_cycle = -1;
       probe_taken = 0;
@@ -1356,10 +1401,11 @@ module hac_tb;
     wait_axi();
 
     // Errors of three kinds set their bits and counters
-    push_result(make_result(0, 0, 4, 0, 1'b0, 16'h0, 6'h00));
+    push_result(make_result(0, 0, LIGHTS, 0, 1'b0, 16'h0, 6'h00));
     push_result(make_result(0, 0, 7, 7, 1'b1, 16'h3C00, 6'h00));
     push_result(make_result(3, 9, 1, 2, 1'b1, 16'h3C00, 6'h15));
     push_beat(make_beat(0, 6'h21, 1'b0, 1'b0), 0);
+    if (LIGHTS > 4) push_beat(make_beat(0, 6'h21, 1'b0, 1'b1), -1);
     ticks(64);
     for (int a = 12'h008; a <= 12'h024; a += 4) axi_read(12'(a));
 
@@ -1440,7 +1486,7 @@ module hac_tb;
     axi_write(ADDR_COUNTER, 32'h0);
     wait_axi();
     flood = 1200;
-    for (int i = 0; i < flood; i++) push_result(make_result(i % 32, i / 32, 4 + i % 4, i % 8, 1'b0, 16'h0, 6'(i)));
+    for (int i = 0; i < flood; i++) push_result(make_result(i % 32, i / 32, LIGHTS + i % (8 - LIGHTS), i % 8, 1'b0, 16'h0, 6'(i)));
     ticks(100);
     axi_read_write(ADDR_COUNTER, ADDR_COUNTER, 32'h0, 4'h1, 201, 0);
     ticks(50);
@@ -1461,7 +1507,7 @@ module hac_tb;
     end
 
     // Saturation at 0xFFFF
-    for (int i = 0; i < 65600; i++) push_result(make_result(i % 32, 0, 4 + i % 4, 0, 1'b0, 16'h0, 6'h00));
+    for (int i = 0; i < 65600; i++) push_result(make_result(i % 32, 0, LIGHTS + i % (8 - LIGHTS), 0, 1'b0, 16'h0, 6'h00));
     drain();
   endtask
 
@@ -1478,15 +1524,15 @@ module hac_tb;
       default: quads = '{0, 4, 8, 12};
     endcase
     foreach (quads[i]) begin
-      logic [143:0] beat = make_beat(quads[i], tag, i == quads.size() - 1, 1'b0);
-      if (kind == 0) beat[RAST_MASK +: 8] = 8'hFF;
-      if (kind == 1) beat[RAST_MASK +: 8] = 8'h01;
+      logic [7:0] masks [4][MASK_LIGHTS];
+      foreach (masks[p, l]) masks[p][l] = '0;
+      if (kind == 0) masks[0][0] = 8'hFF;
+      if (kind == 1) masks[0][0] = 8'h01;
       if (kind == 2) begin
-        beat[RAST_MASK + 8 * 0 +: 8] = 8'h01;
-        beat[RAST_MASK + 8 * 8 +: 8] = 8'h01;
+        masks[0][0] = 8'h01;
+        masks[2][0] = 8'h01;
       end
-      beat_of_last = beats_queued;
-      push_beat(beat, 0);
+      beat_of_last = push_quad(quads[i], tag, i == quads.size() - 1, masks, 0);
     end
     if (kind == 0) begin
       for (int s = 0; s < 8; s++) push_result(make_result(0, 0, 0, s, 1'b1, random_distance(), tag), beat_of_last);
@@ -1536,28 +1582,23 @@ module hac_tb;
     logic [5:0] tag = new_tag(buffer);
     int quads [$];
     int quad_beat [256];
-    logic [7:0] tile_masks [256][4][4];
+    logic [7:0] tile_masks [256][4][MASK_LIGHTS];
 
     bench_next_buffer = 1 - buffer;
     tiles_generated++;
     for (int q = 0; q < 256; q++) if ((q % 16) % 4 == pair) quads.push_back(q);
 
+    // At five lights both beats of a quad are offered back to back, as fast as the port takes
+    // them
     foreach (quads[i]) begin
-      logic [143:0] beat = make_beat(quads[i], tag, i == quads.size() - 1, 1'b0);
-      int gap = probes ? 0 : -1;
+      int gap = (probes && LIGHTS <= 4) ? 0 : -1;
       for (int p = 0; p < 4; p++) begin
-        logic [7:0] masks [4];
-        if (i < 4 || !probes) foreach (masks[l]) masks[l] = 8'hFF;
-        else pixel_masks(masks);
-        for (int l = 0; l < 4; l++) begin
-          tile_masks[quads[i]][p][l] = masks[l];
-          beat[RAST_MASK + 8 * (4 * p + l) +: 8] = masks[l];
-        end
+        if (i < 4 || !probes) foreach (tile_masks[quads[i]][p][l]) tile_masks[quads[i]][p][l] = 8'hFF;
+        else pixel_masks(tile_masks[quads[i]][p]);
       end
       if (probes && i >= 4 && (i - 4) % 15 == 0) gap = 60;
       if (!probes && i > 0 && i % 8 == 0) gap = 100;
-      quad_beat[quads[i]] = beats_queued;
-      push_beat(beat, gap);
+      quad_beat[quads[i]] = push_quad(quads[i], tag, i == quads.size() - 1, tile_masks[quads[i]], gap);
     end
 
     // Probes, three pixels of the first quad row each, launched once a burst is under way
@@ -1568,7 +1609,7 @@ module hac_tb;
         for (int s = 0; s < 8; s++) begin
           ray_item_t item;
           item.data = make_result(slice + 8 * k, 0, light, s, 1'b1, probe_distance(), tag);
-          item.beat = quad_beat[quads[4 + 15 * j]] + 2;
+          item.beat = quad_beat[quads[4 + 15 * j]] + 2 * QUAD_BEATS;
           item.gap = 0;
           ray_queue.push_back(item);
         end
@@ -1597,14 +1638,14 @@ module hac_tb;
     end
   endfunction
 
-  // A tile in which each pixel expects samples of one light only, (x + y) mod 4, so that the
-  // others are done as soon as they are declared. Every result waits until the whole tile
+  // A tile in which each pixel expects samples of one light only, (x + y) mod LIGHTS, so that
+  // the others are done as soon as they are declared. Every result waits until the whole tile
   // is declared, and every lane first gets one sample twice
   function automatic void add_late_tile(int delay);
     int buffer = bench_next_buffer;
     logic [5:0] tag = new_tag(buffer);
     int last_beat;
-    bit doubled [8][4];
+    bit doubled [8][LIGHTS];
     ray_item_t items [$];
     ray_item_t front [$];
 
@@ -1613,14 +1654,15 @@ module hac_tb;
     foreach (doubled[s, l]) doubled[s][l] = 0;
 
     for (int q = 0; q < 256; q++) begin
-      logic [143:0] beat = make_beat(q, tag, q == 255, 1'b0);
+      logic [7:0] masks [4][MASK_LIGHTS];
+      foreach (masks[p, l]) masks[p][l] = '0;
       for (int p = 0; p < 4; p++) begin
         int x = 2 * (q % 16) + p % 2;
         int y = 2 * (q / 16) + p / 2;
-        int light = (x + y) % 4;
+        int light = (x + y) % LIGHTS;
         logic [7:0] mask = random_mask(1 + random_below(8));
         bit first = 1;
-        beat[RAST_MASK + 8 * (4 * p + light) +: 8] = mask;
+        masks[p][light] = mask;
         for (int s = 0; s < 8; s++) begin
           ray_item_t item;
           if (!mask[s]) continue;
@@ -1636,8 +1678,7 @@ module hac_tb;
           first = 0;
         end
       end
-      last_beat = beats_queued;
-      push_beat(beat, 0);
+      last_beat = push_quad(q, tag, q == 255, masks, 0);
     end
 
     shuffle(items, 64);
@@ -1672,6 +1713,251 @@ module hac_tb;
     flush_period = 3;
     drain();
     flush_period = 0;
+  endtask
+
+  // Results of every expected sample of a quad, launched once beat number beat is taken. One
+  // loop rather than three nested ones keeps the simulator from unrolling it
+  function automatic void quad_results(ref ray_item_t items [$], input int quad, logic [5:0] tag,
+                                      logic [7:0] masks [4][MASK_LIGHTS], int beat);
+    for (int k = 0; k < 32 * LIGHTS; k++) begin
+      int p = k / (8 * LIGHTS);
+      int l = (k / 8) % LIGHTS;
+      int s = k % 8;
+      ray_item_t item;
+      if (!masks[p][l][s]) continue;
+      item.data = make_result(2 * (quad % 16) + p % 2, 2 * (quad / 16) + p / 2, l, s, chance(50),
+                              random_distance(), tag);
+      item.beat = beat;
+      item.gap = 0;
+      items.push_back(item);
+    end
+  endfunction
+
+  // Beats of the raster rule tiles, written as a list first so that the beats are made at
+  // one place
+  typedef struct {
+    int         quad;
+    int         tile;
+    bit         group;
+    bit         last;
+    bit         empty;
+    int         gap;
+    bit         declares;
+    logic [5:0] tag_change;
+  } rule_beat_t;
+
+  rule_beat_t rule_beats [$];
+
+  function automatic void rule_beat(int quad, int tile, bit group, bit last, bit empty = 0, int gap = 0,
+                                    bit declares = 0, logic [5:0] tag_change = '0);
+    rule_beats.push_back('{quad, tile, group, last, empty, gap, declares, tag_change});
+  endfunction
+
+  // A quad's beats as push_quad sends them
+  function automatic void rule_quad(int quad, int tile, bit last = 0, int gap = 0, bit group0_last = 0);
+    if (LIGHTS > 4) begin
+      rule_beat(quad, tile, 1'b0, group0_last, 0, gap);
+      rule_beat(quad, tile, 1'b1, last, 0, -1, 1);
+    end else begin
+      rule_beat(quad, tile, 1'b0, last, 0, gap, 1);
+    end
+  endfunction
+
+  // Two tiles that take the raster rules a case at a time, with their results. At up to four
+  // lights every group 1 beat is dropped, and each group 0 beat that five lights drop alone
+  // either repeats the quad that follows or has empty masks, so the flush is the same. Returns
+  // the number of beats that must be dropped
+  function automatic int add_rule_tiles(int pause);
+    int buffer = bench_next_buffer;
+    logic [5:0] tags [2];
+    logic [7:0] masks [128][4][MASK_LIGHTS];
+    logic [7:0] empty [4][MASK_LIGHTS];
+    int pause_step;
+    int pause_beat;
+    int drops = 0;
+    bit five = LIGHTS > 4;
+    int declared_quad [$];
+    int declared_tile [$];
+    int declared_beat [$];
+    int first_later = -1;
+    int first_second = -1;
+    ray_item_t items [$];
+    ray_item_t waiting [$];
+    ray_item_t later [$];
+    ray_item_t second [$];
+    ray_item_t early [$];
+
+    tiles_generated += 2;
+    tags[0] = new_tag(buffer);
+    tags[1] = new_tag(1 - buffer);
+    for (int q = 0; q < 128; q++) for (int p = 0; p < 4; p++) pixel_masks(masks[q][p]);
+    foreach (empty[p, l]) empty[p][l] = '0;
+    masks[8][0][LIGHTS - 1] = random_mask(3);
+    masks[8][1][0] = random_mask(3);
+    rule_beats.delete();
+
+    // Ahead of the first tile, a pair in the wrong buffer and a group 1 beat alone with last
+    rule_beat(0, 1, 1'b0, 1'b0);
+    rule_beat(0, 1, 1'b1, 1'b0, 0, -1);
+    rule_beat(0, 0, 1'b1, 1'b1);
+    drops += 3;
+
+    // A group 0 beat that the next one replaces, then the pair that starts the tile
+    rule_beat(0, 0, 1'b0, 1'b0);
+    rule_quad(0, 0);
+    drops += 1;
+
+    // Group 0 alone, group 1 alone, and then (q3, g0), (q5, g0), (q5, g1), (q6, g1), which
+    // declare quad 5 only
+    rule_beat(2, 0, 1'b0, 1'b0, 1);
+    rule_beat(3, 0, 1'b1, 1'b0);
+    rule_beat(3, 0, 1'b0, 1'b0, 1);
+    rule_quad(5, 0, 0, -1);
+    rule_beat(6, 0, 1'b1, 1'b0, 0, -1);
+    drops += five ? 4 : 2;
+
+    // Last on group 0, then the same quad again and an earlier one as whole pairs
+    rule_quad(7, 0, 0, 0, 1);
+    rule_beat(7, 0, 1'b0, 1'b0);
+    if (five) rule_beat(7, 0, 1'b1, 1'b0, 0, -1);
+    rule_beat(4, 0, 1'b0, 1'b0);
+    if (five) rule_beat(4, 0, 1'b1, 1'b0, 0, -1);
+    drops += 2 * QUAD_BEATS;
+
+    // A pause inside the pair of quad 8
+    pause_step = rule_beats.size();
+    rule_beat(8, 0, 1'b0, 1'b0);
+    rule_beat(8, 0, 1'b1, 1'b0, 0, pause, 1);
+    drops += five ? 0 : 1;
+
+    // Group 1 alone ahead of its pair, and a pair whose group 1 beat has another tag
+    rule_beat(9, 0, 1'b1, 1'b0);
+    rule_quad(9, 0);
+    rule_beat(10, 0, 1'b0, 1'b0);
+    rule_beat(10, 0, 1'b1, 1'b0, 0, -1, 1, 6'h04);
+    drops += five ? 1 : 2;
+    for (int q = 11; q < 20; q++) rule_quad(q, 0);
+
+    // Group 0 alone, then group 1 alone with last, which ends the tile
+    rule_beat(20, 0, 1'b0, 1'b0, 1);
+    rule_beat(21, 0, 1'b1, 1'b1, 0, -1);
+    drops += five ? 2 : 1;
+
+    // The second tile starts with a pair whose group 1 beat has another tag, skips quads, and
+    // ends on a pair out of order whose group 1 beat has last
+    rule_beat(0, 1, 1'b0, 1'b0);
+    rule_beat(0, 1, 1'b1, 1'b0, 0, -1, 1, 6'h08);
+    drops += five ? 0 : 1;
+    for (int q = 1; q <= 40; q++) if (q == 40 || chance(60)) rule_quad(q, 1);
+    rule_beat(3, 1, 1'b0, 1'b0, 1);
+    rule_beat(3, 1, 1'b1, 1'b1, 1, -1);
+    drops += 2;
+
+    foreach (rule_beats[k]) begin
+      rule_beat_t step = rule_beats[k];
+      if (k == pause_step) pause_beat = beats_queued;
+      push_beat(declaration(step.quad, tags[step.tile] ^ step.tag_change, step.last, step.group,
+                            step.empty ? empty : masks[step.quad + 64 * step.tile]), step.gap);
+      if (step.declares) begin
+        declared_quad.push_back(step.quad);
+        declared_tile.push_back(step.tile);
+        declared_beat.push_back(beats_queued - 1);
+      end
+    end
+
+    // Results of the quads ahead of quad 8 wait for its first beat and flow during the pause.
+    // Two results of quad 8, one of light LIGHTS - 1, go out among them and wait at their ports
+    foreach (declared_quad[j]) begin
+      int quad = declared_quad[j];
+      int tile = declared_tile[j];
+      if (tile == 0 && quad == 8) first_later = items.size();
+      if (tile == 1 && first_second < 0) first_second = items.size();
+      quad_results(items, quad, tags[tile], masks[quad + 64 * tile],
+                   (tile == 0 && quad < 8) ? pause_beat : declared_beat[j]);
+    end
+    waiting = items[0:first_later - 1];
+    later = items[first_later:first_second - 1];
+    second = items[first_second:$];
+    for (int k = later.size() - 1; k >= 0; k--) begin
+      logic [39:0] data = later[k].data;
+      if ((data[RES_X +: 10] == 16 && data[RES_LIGHT +: 3] == 3'(LIGHTS - 1))
+          || (data[RES_X +: 10] == 17 && data[RES_LIGHT +: 3] == 0)) begin
+        if (early.size() < 2 && (early.size() == 0 || early[0].data[RES_X +: 10] != data[RES_X +: 10])) begin
+          later[k].beat = pause_beat;
+          early.push_back(later[k]);
+          later.delete(k);
+        end
+      end
+    end
+    shuffle(waiting, 64);
+    waiting.insert(0, early[0]);
+    waiting.insert(waiting.size() < 12 ? waiting.size() : 12, early[1]);
+    shuffle(later, 64);
+    shuffle(second, 64);
+    foreach (waiting[k]) ray_queue.push_back(waiting[k]);
+    foreach (later[k]) ray_queue.push_back(later[k]);
+    foreach (second[k]) ray_queue.push_back(second[k]);
+    return drops;
+  endfunction
+
+  // Two small tiles at five lights, each opened by a group 0 beat that is then dropped alone.
+  // The first such beat has another tag than the pairs after it, which still belong to its
+  // tile, so the results carry the lone beat's tag. The second is followed by a group 1 beat
+  // alone with last, which closes a tile that declares nothing
+  function automatic void add_unpaired_start_tiles();
+    int buffer = bench_next_buffer;
+    logic [5:0] tags [2];
+    logic [7:0] masks [4][MASK_LIGHTS];
+    ray_item_t items [$];
+
+    tiles_generated += 2;
+    tags[0] = new_tag(buffer);
+    tags[1] = new_tag(1 - buffer);
+    push_beat(make_beat(0, tags[0] ^ 6'h20, 1'b0, 1'b0), 0);
+    for (int q = 0; q < 4; q++) begin
+      int beat;
+      for (int p = 0; p < 4; p++) pixel_masks(masks[p]);
+      beat = push_quad(q, tags[0], q == 3, masks, 0);
+      quad_results(items, q, tags[0] ^ 6'h20, masks, beat);
+    end
+    push_beat(make_beat(0, tags[1], 1'b0, 1'b0), 0);
+    push_beat(make_beat(1, tags[1], 1'b1, 1'b1), -1);
+    foreach (items[k]) ray_queue.push_back(items[k]);
+  endfunction
+
+  task automatic check_raster_drops(int earlier, int drops);
+    if (model.errors_total[ERR_RASTER] - earlier != drops)
+      fail($sformatf("the model dropped %0d raster beats, the cases drop %0d",
+                     model.errors_total[ERR_RASTER] - earlier, drops));
+    axi_read(ADDR_COUNTER + 4 * ERR_RASTER);
+    wait_axi();
+  endtask
+
+  // Raster rules case by case, then tiles whose dropped beats wait for a busy buffer, and at
+  // five lights the unpaired beats ahead of a tile
+  task automatic test_raster();
+    int earlier = model.errors_total[ERR_RASTER];
+    int drops = add_rule_tiles(300);
+    drain();
+    if (model.tiles_completed != 2) fail($sformatf("%0d tiles completed, expected 2", model.tiles_completed));
+    check_raster_drops(earlier, drops);
+
+    set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 20, 32);
+    last_quad_limit = 63;
+    inject_errors = 1;
+    flush_percent = 50;
+    tiles_to_feed = 3;
+    drain();
+    inject_errors = 0;
+    flush_percent = 100;
+
+    if (LIGHTS > 4) begin
+      earlier = model.errors_total[ERR_RASTER];
+      add_unpaired_start_tiles();
+      drain();
+      if (model.tiles_completed != 7) fail($sformatf("%0d tiles completed, expected 7", model.tiles_completed));
+      check_raster_drops(earlier, 3);
+    end
   endtask
 
   task automatic test_directed();
@@ -1888,6 +2174,7 @@ module hac_tb;
       "errors":       test_errors();
       "directed":     test_directed();
       "stress":       test_stress();
+      "raster":       test_raster();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
