@@ -62,10 +62,13 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff:
-	$(MAKE) THREADS=$(THREADS) slice-final slice-views top-final
+	$(MAKE) THREADS=$(THREADS) slice-final slice-views top-slice-typical top-final top-views
 	mkdir -p $(HANDOFF)/hac_slice $(HANDOFF)/hac_top
 	cp $(BUILD)/hac_slice/final.gds $(BUILD)/hac_slice/final.v $(BUILD)/hac_slice/final.spef \
 	  $(BUILD)/hac_slice/views/hac_slice.lef $(BUILD)/hac_slice/views/hac_slice_slow.lib \
-	  $(BUILD)/hac_slice/views/hac_slice_fast.lib constraints/hac_slice.sdc $(HANDOFF)/hac_slice/
+	  $(BUILD)/hac_slice/views/hac_slice_fast.lib $(BUILD)/hac_top/slice_typical/views/hac_slice_typical.lib \
+	  constraints/hac_slice.sdc $(HANDOFF)/hac_slice/
 	cp $(BUILD)/hac_top/final.gds $(BUILD)/hac_top/final.v $(BUILD)/hac_top/final.spef \
+	  $(BUILD)/hac_top/views/hac_top.lef $(BUILD)/hac_top/views/hac_top_slow.lib \
+	  $(BUILD)/hac_top/views/hac_top_fast.lib $(BUILD)/hac_top/views/hac_top_typical.lib \
 	  constraints/hac_top.sdc $(HANDOFF)/hac_top/

@@ -41,7 +41,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Port drivers are left out where the top's timing views are written, because the
+# view would count the driving cell into every arc.
+if {!([info exists ::env(SDC_NO_DRIVERS)] && $::env(SDC_NO_DRIVERS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -106,9 +110,10 @@ set_output_delay {*}$cfg -min 0 $axi_out
 
 # Resets
 # The reset pins count from the clock's edge, not from the tree's mean arrival, since
-# their bound below is a wire length and leaves the clock latency out.
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+# their bound below is a wire length and leaves the clock latency out. Both count from
+# core_clk, because an input clocked by cfg_clk starts at the gate's source latency
+# even under -ignore_clock_latency, which charges 420 ps of clock tree to the wire.
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n cfg_rst_n}]
 set resets [get_ports {core_rst_n cfg_rst_n}]
 # Each reset pin reaches only the first stage of its own two-flop synchronizer, so it
 # is asynchronous. The bound keeps that stage beside its pin.

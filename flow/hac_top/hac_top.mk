@@ -80,6 +80,24 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 .PHONY: top-route
 top-route: $(TOP_DIR)/route.odb
 
+# Views of the top for the chip, one session a corner. The typical one reads the
+# slice's typical view.
+TOP_VIEW_ENV := $(TOP_LAYOUT_ENV) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
+  TYPICAL_LIB_FILES="$(call corner_libs,TT)"
+
+$(TOP_DIR)/views.sum: $(TOP_DIR)/route.odb $(SLICE_LIB_TYPICAL) FORCE
+	$(call write_sum,$@,$< $(TOP_COMMON) $(SLICE_LIB_TYPICAL) flow/hac_top/views.tcl,$(TOOL_VERSIONS) $(VT_TAGS))
+
+$(TOP_DIR)/views/hac_top_%.lib: $(TOP_DIR)/views.sum
+	env $(TOP_VIEW_ENV) VIEW_CORNER=$* $(call run_layout,flow/hac_top/views.tcl,$(TOP_DIR)/views_$*.log)
+
+$(TOP_DIR)/views/hac_top.lef: $(TOP_DIR)/views/hac_top_slow.lib
+
+TOP_VIEWS := $(TOP_DIR)/views/hac_top.lef $(addprefix $(TOP_DIR)/views/hac_top_,slow.lib fast.lib typical.lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
 $(TOP_DIR)/final.sum: $(TOP_DIR)/route.odb FORCE
 	$(call write_sum,$@,$< $(TOP_COMMON) flow/hac_top/final.tcl,$(TOOL_VERSIONS) $(VT_TAGS))
 

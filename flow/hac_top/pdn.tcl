@@ -8,11 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine and die
 # M5 and M6 straps feed the spine's rails. The M7 straps cross the whole die and are
-# the top's supply pins.
+# the top's supply pins. The M5 straps stand 5.4 um apart and leave equal gaps at
+# both ends of the spine, because the drop peaked on rails that ran 10 um from the
+# last strap to the east edge, under the packer's flush register.
+set die_width [microns [[[block] getDieArea] xMax]]
+set m5_pitch 5.4
+set m5_offset [expr {($die_width - $m5_pitch * floor($die_width / $m5_pitch)) / 2 + $m5_pitch / 2}]
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}

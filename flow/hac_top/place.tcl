@@ -111,7 +111,8 @@ repair_timing -setup
 # Port buffers
 # Every input that switches must meet a buffer first. Repair buffers some of them,
 # and each input that still drives logic gets one here. A buffer on every input
-# left the result ports 6 ps short after routing.
+# left the result ports 6 ps short after routing. Later repairs must keep them, since
+# setup repair of the clock tree stage took out the one on cfg_rst_n.
 set port_buffers 0
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach port [[block] getBTerms] {
@@ -133,6 +134,7 @@ foreach port [[block] getBTerms] {
   set box [$port getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr port_buffers
 }
 puts "Port buffers added: $port_buffers"
