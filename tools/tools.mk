@@ -40,27 +40,32 @@ SIM_FOUR_STATE_RANDOM ?= --two-state=random:1 --two-state-scope hac_tb.dut
 #
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with the inputs one folder below.
-# The RTL ties the scan output low, so that output is taken off the reference
-# and off a copy of the netlist, and the scan enable is held low.
+# The layout flow drives the scan outputs from its chains, which the RTL does
+# not have (the slice's output is tied low, and the top's are the slices'), so
+# they are taken off the reference and off a copy of the netlist, and the scan
+# enable is held low.
 EQUIVALENCE_BUDGET_S ?= 3600
 EQUIVALENCE_SCAN_OUTPUTS ?= scan_out
 EQUIVALENCE_CLOCKS ?= core_clk
 EQUIVALENCE_CONSTANTS ?= scan_en: 0
 
-# $(call run_equivalence,BLOCK,FOLDER,NETLIST)
+# $(call run_equivalence,BLOCK,FOLDER,NETLIST,STAGES,RTL,MACRO_LIBS)
+# Macro views are read from copies in the folder, since a view of another build
+# may lie behind a symbolic link.
 define run_equivalence
-rm -rf $(2) && mkdir -p $(2)/in
-cp -r $(BUILD)/$(1)/synth/stages $(2)/in/stages
-$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+rm -rf $(2) && mkdir -p $(2)/in/libraries
+cp -r $(4) $(2)/in/stages
+cp $(6) $(2)/in/libraries/
+$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIB_FILES) $(addprefix $(2)/in/libraries/,$(notdir $(6))),--lib $(lib)) \
   $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--remove-port $(port)) --findings $(2)/in/ref.findings \
-  -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+  -o $(2)/in/ref.v $(5) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 python3 tools/drop_ports.py $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--port $(port)) $(3) $(2)/in/net.v
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: $(1)"; \
   echo "verilog_design2_top: $(1)"; \
-  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIB_FILES) $(MACRO_LIB_FILES)))]"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIB_FILES) $(addprefix in/libraries/,$(notdir $(6)))))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
@@ -77,16 +82,19 @@ endef
 
 comma := ,
 
-# $(call equivalence_rules,BLOCK,SHORT_NAME)
+# $(call equivalence_rules,BLOCK,SHORT_NAME,NETLIST,SYNTH_FOLDER,RTL,MACRO_LIBS)
+# The netlist and the synthesis folder are arguments, so that a level can be
+# checked on another build's layout without starting a flow stage.
 define equivalence_rules
-$(BUILD)/$(1)/equiv/report.json: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/synth/synth.v tools/drop_ports.py
-	$$(call run_equivalence,$(1),$(BUILD)/$(1)/equiv,$(BUILD)/$(1)/final.v)
+$(BUILD)/$(1)/equiv/report.json: $(3) $(4)/synth.v $(6) tools/drop_ports.py
+	$$(call run_equivalence,$(1),$(BUILD)/$(1)/equiv,$(3),$(4)/stages,$(5),$(6))
 
 .PHONY: $(2)-equiv
 $(2)-equiv: $(BUILD)/$(1)/equiv/report.json
 endef
 
-$(eval $(call equivalence_rules,hac_slice,slice))
+# RTL and macro views come from flow/flow.mk, which is read later
+$(eval $(call equivalence_rules,hac_slice,slice,$(BUILD)/hac_slice/final.v,$(BUILD)/hac_slice/synth,$$(RTL_FILES),$$(MACRO_LIB_FILES)))
 
 # Simulations of the project's own checks, four-state, one thread, fixed seed
 # $(call run_simulation,TOP,FILE_LIST,LOG,ARGUMENTS)
