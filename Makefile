@@ -37,10 +37,10 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/hac_top.toml --early $(BUILD)/hac_top/place.def -j $(THREADS) --out $(CI_OUT)/hac_top.early
 
 ci-equiv: ci-flow
-	$(MAKE) THREADS=$(THREADS) slice-equiv
+	$(MAKE) THREADS=$(THREADS) slice-equiv top-equiv
 
 ci-check: ci-flow
-	$(MAKE) THREADS=$(THREADS) slice-check
+	$(MAKE) THREADS=$(THREADS) slice-check top-check
 
 # Pictures for the documents, made from the final layouts' images
 .PHONY: images

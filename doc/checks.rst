@@ -6,6 +6,8 @@ lie outside it, and we hold them with short checks of our own: a scan shift
 through every chain, a four-state run from reset, flat timing across both levels,
 and the layout targets that the command does not measure (slice utilization,
 channel width, SLVT share, spare cells and the sum of the two levels' IR drop).
+CI also holds each level's placement to its floorplan and scan targets (see
+Placement targets below).
 
 Each check is a make target, ``check-NAME``, that writes ``build/checks/NAME.json``
 with the fields ``key``, ``value``, ``limit`` and ``pass``, and ends non-zero on a
@@ -156,3 +158,119 @@ constraints do not see the macros. Port budgets count from the mean clock
 arrival over every register of the block, the slices' included, whereas sign-off
 at the top counts only the top's own registers. Setup and hold WNS and TNS of
 each run are kept in ``build/checks/flat_timing/MODE_CORNER.json``.
+
+Placement targets
+-----------------
+
+``make slice-check`` and ``make top-check`` hold the placed DEF of each level
+(``build/hac_slice/place.def``, ``build/hac_top/place.def``) to its floorplan and
+scan targets, and CI runs both. One script, ``scripts/check_placement.tcl``,
+serves both levels. It reads the level's own settings (``flow/<level>/setup.tcl``)
+before its targets (``flow/<level>/targets.tcl``), so the planned slice corners,
+the port lists, the halo, the placement density and the routing layers are the
+ones that the flow itself runs with, and the targets file adds only the limits.
+Every item prints PASS or FAIL with its figure, the log is kept as
+``build/<level>/place.check``, and one FAIL ends the target non-zero. For the
+top, ``TOP_CHECK_DEF`` and ``SLICE_VIEWS`` can point at another build's placed
+DEF and slice views, and the check then starts no flow stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - Utilization
+     - cells, taps and macros over the core, at most 62%
+     - the same over the die, printed only, because the specification gives the
+       top no figure
+   * - Row density
+     - cells over the rows, at most the placement density of the settings (0.65)
+     - the same (0.6)
+   * - Macros
+     - four register-file columns, MY, R0, MY, R0, within 0.5 um of the south,
+       west and east core edges and of each other (columns 1 and 2)
+     - eight slices at their planned corners and orientations to 1 nm, inside the
+       die, and every channel of both rows at its planned width and within 8 to
+       12 um
+   * - Keep-out
+     - no cell within 1.0 um of a register file
+     - no cell within the rows' halo (2.0 um) of a slice
+   * - Signal pins
+     - top edge, on M3 or M5
+     - west or east edge as the floorplan's port lists give them, on M4 or M6,
+       with their centres within the spine less 1 um at each end, and the flush
+       port's within 15 um of the spine's centre line
+   * - Supply pins
+     - VDD and VSS each have pins, all of them on M6
+     - the same, on M7
+   * - Layers
+     - supply wires and the signal and clock layers of the settings within M2 to
+       M6
+     - the same within M2 to M7
+   * - Scan chains
+     - one chain from ``scan_in`` to ``scan_out``
+     - chain i from ``scan_in[i]`` into slice i, then through top flops to
+       ``scan_out[i]``, with the eight lengths at most one flop apart
+   * - Scan flops
+     - every scan flop on a chain, no chain ending on a synchronizer's first stage
+       (``*stage1*``), and every scan enable (and every slice's ``scan_en``) on
+       the ``scan_en`` tree
+     - the same
+   * - Spares
+     - at least 2% of the logic cells, every cell within 15 um of a cluster, every
+       spare flop on a chain
+     - the same
+
+Chains are followed from the scan input port through buffers and inverters to
+the next scan input (``SI`` of a scan flop, or ``scan_in`` of a slice) and on
+from that link's scan output (``QN``, or the slice's ``scan_out``). A slice counts
+as one link, because the top sees only its abstract, so the balance is that of
+the top flops behind each slice. The pin placer holds a pin's centre to its
+region, and a pin shape may stand up to 16 nm past the region's end, so the span
+is checked on the centres.
+
+On the present placements, the slice's and that of top-route-1, the slice passes
+every item (row density 0.529, one chain of 4,937 flops, 64 of 64 spare flops on
+it). The top passes every item but one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top, top-route-1
+   * - Slices and channels
+     - at their planned corners, every channel 8.100 um
+   * - Utilization, row density
+     - 72.4% of the die, 0.121 of the rows
+   * - Scan chains
+     - 620 or 621 top flops behind each slice, 4,963 scan flops on a chain, 96 of
+       96 spare flops
+   * - Supply pins
+     - **fails**: besides the M7 straps, VDD and VSS have 1,080 pin shapes on M1
+       (526), M2 (526) and M6 (28), all at the west and east die edges
+
+The supply pin miss is listed in ``signoff/pending``. The top's core fills the
+die, so the spine's rails and M6 straps run to the die edge, and the grid
+generator makes pins where they meet it. The slice keeps one site and one row
+between core and die to avoid exactly this. That reading comes from the layout
+and has not been tried in a run.
+
+The top's check was seen to fail on two copies of that DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the placed top
+     - Result
+   * - Slice 2 moved 5 um east
+     - slice 2 at (113.000, 0.000) against (108.000, 0.000), channels of the south
+       row 13.1, 3.1 and 8.1 um
+   * - Scan input of one flop of chain 6 (``u_packer.flush_data[73]``) cut from its
+       net
+     - chain 6 ended after 129 flops without reaching ``scan_out[6]``, 491 scan
+       flops and 10 spare flops on no chain, chain lengths 129 to 621
+
+Both copies also failed on the supply pins, as the layout itself does. The slice's
+check gave the same items as before on its placed DEF when the script took on the
+top's items, and it was not run on a bad copy of the slice again.

@@ -1,12 +1,13 @@
-# Holds a placed DEF and the flow's settings to the slice's floorplan and scan targets
+# Holds a placed DEF and the flow's settings to the level's floorplan and scan targets
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEF_FILES) $::env(MACRO_LEF_FILES)] {
-  read_lef $lef
+source [file join [file dirname [info script]] .. flow $::env(BLOCK) setup.tcl]
+source $::env(CHECK_TARGETS)
+
+# Abstracts, unless the level's setup has read them
+if {[[ord::get_db] getTech] eq "NULL"} {
+  read_libraries -lef
 }
 read_def $::env(CHECK_DEF)
-source $::env(CHECK_TARGETS)
-source [file join [file dirname [info script]] .. flow $::env(BLOCK) setup.tcl]
 
 set block [ord::get_db_block]
 set failures 0
@@ -22,11 +23,21 @@ proc um {value} {
 proc layer_index {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, or over the die where the
+# targets say so (a DEF gives the core only as the extent of the rows)
+set outline [expr {[info exists target(utilization_area)] && $target(utilization_area) eq "die" ? $die : $core}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -42,54 +53,109 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-result utilization [expr {$utilization <= $target(max_utilization)}] [format "%.1f %% (at most %.1f)" $utilization $target(max_utilization)]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$outline dx]] * [um [$outline dy]])}]
+if {[info exists target(max_utilization)]} {
+  result utilization [expr {$utilization <= $target(max_utilization)}] [format "%.1f %% (at most %.1f)" $utilization $target(max_utilization)]
+} else {
+  puts [format "%-6s %-28s %.1f %%" INFO utilization $utilization]
+}
+
+# Cells over the rows, at most the density that global placement was given
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set density [expr {$cell_area / $row_area}]
+result row_density [expr {$density <= $place_density}] [format "%.3f of %.0f um2 of rows (at most %.2f)" $density $row_area $place_density]
 
 set unplaced [llength [lmap inst [concat $cells $macros] {if {[$inst isPlaced]} continue; set inst}]]
 result placed [expr {$unplaced == 0}] "$unplaced unplaced"
 
-# Macro columns, west to east
-set columns [dict create]
-foreach inst $macros {
-  if {[[$inst getMaster] getName] ne $target(macro_master)} continue
-  dict lappend columns [[$inst getBBox] xMin] $inst
+# Macro columns of the slice, west to east
+if {[info exists target(macro_master)]} {
+  set columns [dict create]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $target(macro_master)} continue
+    dict lappend columns [[$inst getBBox] xMin] $inst
+  }
+  set column_keys [lsort -integer [dict keys $columns]]
+  result macro_columns [expr {[llength $column_keys] == $target(macro_columns)}] "[llength $column_keys] columns"
+  set index 0
+  set previous_right ""
+  foreach key $column_keys {
+    set expected [lindex $target(macro_orient) $index]
+    set bottom [um [$core yMax]]
+    set right 0
+    foreach inst [dict get $columns $key] {
+      set orient [$inst getOrient]
+      set ok [expr {$orient eq $expected}]
+      result "orient [$inst getName]" $ok "$orient (column $index wants $expected)"
+      set bottom [expr {min($bottom, [um [[$inst getBBox] yMin]])}]
+      set right [um [[$inst getBBox] xMax]]
+    }
+    set gap [expr {$bottom - [um [$core yMin]]}]
+    result "column $index south" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the south core edge" $gap]
+    if {$index == 0} {
+      set gap [expr {[um $key] - [um [$core xMin]]}]
+      result "column 0 west" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the west core edge" $gap]
+    }
+    if {$index == [llength $column_keys] - 1} {
+      set gap [expr {[um [$core xMax]] - $right}]
+      result "column $index east" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the east core edge" $gap]
+    }
+    if {$index == 2} {
+      set gap [expr {[um $key] - $previous_right}]
+      result "columns 1 and 2" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um apart" $gap]
+    }
+    set previous_right $right
+    incr index
+  }
 }
-set column_keys [lsort -integer [dict keys $columns]]
-result macro_columns [expr {[llength $column_keys] == $target(macro_columns)}] "[llength $column_keys] columns"
-set index 0
-set previous_right ""
-foreach key $column_keys {
-  set expected [lindex $target(macro_orient) $index]
-  set bottom [um [$core yMax]]
-  set right 0
-  foreach inst [dict get $columns $key] {
-    set orient [$inst getOrient]
-    set ok [expr {$orient eq $expected}]
-    result "orient [$inst getName]" $ok "$orient (column $index wants $expected)"
-    set bottom [expr {min($bottom, [um [[$inst getBBox] yMin]])}]
-    set right [um [[$inst getBBox] xMax]]
+
+# Slices of the top at their sites, and the channels between them
+if {[info exists target(slice_master)]} {
+  set slices [dict create]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $target(slice_master)} continue
+    regexp {(\d+)[^0-9]*$} [$inst getName] -> index
+    dict set slices $index $inst
   }
-  set gap [expr {$bottom - [um [$core yMin]]}]
-  result "column $index south" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the south core edge" $gap]
-  if {$index == 0} {
-    set gap [expr {[um $key] - [um [$core xMin]]}]
-    result "column 0 west" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the west core edge" $gap]
+  result slices [expr {[dict size $slices] == $target(slices)}] "[dict size $slices] of $target(slices) instances"
+  set rows [dict create]
+  foreach index [lsort -integer [dict keys $slices]] {
+    set inst [dict get $slices $index]
+    set box [$inst getBBox]
+    lassign [slice_site $index] x y orient
+    set offset [expr {max(abs([um [$box xMin]] - $x), abs([um [$box yMin]] - $y))}]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] \
+      && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    set ok [expr {$offset <= $target(position_tolerance) && [$inst getOrient] eq $orient && $inside}]
+    result "slice $index" $ok [format "(%.3f, %.3f) %s, planned (%.3f, %.3f) %s%s" \
+      [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $x $y $orient [expr {$inside ? "" : ", outside the die"}]]
+    dict lappend rows $orient $box
   }
-  if {$index == [llength $column_keys] - 1} {
-    set gap [expr {[um [$core xMax]] - $right}]
-    result "column $index east" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the east core edge" $gap]
+  lassign $target(channel_limits) narrowest widest
+  set planned [expr {$column_step - $slice_width}]
+  dict for {orient boxes} $rows {
+    set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+    set gaps {}
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+      lappend gaps [format %.3f [um [expr {[$right xMin] - [$left xMax]}]]]
+    }
+    set ok [expr {[llength $gaps] > 0}]
+    foreach gap $gaps {
+      if {$gap < $narrowest || $gap > $widest || abs($gap - $planned) > $target(position_tolerance)} {
+        set ok 0
+      }
+    }
+    result "channels $orient" $ok [format "%s um (planned %.3f, %.1f to %.1f)" [join $gaps ", "] $planned $narrowest $widest]
   }
-  if {$index == 2} {
-    set gap [expr {[um $key] - $previous_right}]
-    result "columns 1 and 2" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um apart" $gap]
-  }
-  set previous_right $right
-  incr index
 }
 
 # Keep-outs: no cell within the margin of a macro
 set margin [ord::microns_to_dbu $target(macro_keepout)]
-set intruders 0
+set intruders {}
 foreach macro $macros {
   set box [$macro getBBox]
   set left [expr {[$box xMin] - $margin}]
@@ -99,41 +165,85 @@ foreach macro $macros {
   foreach inst $cells {
     set cell [$inst getBBox]
     if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
-      incr intruders
+      lappend intruders [$inst getName]
     }
   }
 }
-result keepout [expr {$intruders == 0}] "$intruders cells within $target(macro_keepout) um of a macro"
+result keepout [expr {[llength $intruders] == 0}] "[llength $intruders] cells within $target(macro_keepout) um of a macro [lrange $intruders 0 4]"
 
-# Pins: signal pins on the spine edge and layers, supply pins on their layer
-set edge_coordinate [dict get [dict create top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]] $target(pin_edge)]
+# Pins: signal pins on their edges, span and layers, supply pins on their layers
+set edges [dict create top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]]
 set misplaced {}
-set wrong_supply {}
+set wrong_supply [dict create]
+set supply_pins [dict create]
 foreach term [$block getBTerms] {
-  set supply [expr {[$term getSigType] in {POWER GROUND}}]
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $target(supply_pin_layers)} {
+          dict incr wrong_supply $layer
+        }
+        dict incr supply_pins [[$term getNet] getName]
+      }
+    }
+    continue
+  }
+  set edge ""
+  foreach {side patterns} $target(pin_sides) {
+    if {[matches_any $name $patterns]} {
+      set edge $side
+      break
+    }
+  }
+  set span [expr {[info exists target(pin_span)] ? $target(pin_span) : {}}]
+  foreach {patterns low high} [expr {[info exists target(pin_groups)] ? $target(pin_groups) : {}}] {
+    if {[matches_any $name $patterns]} {
+      set span [list $low $high]
+    }
+  }
+  set boxes 0
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
+      incr boxes
       set layer [[$box getTechLayer] getName]
-      if {$supply} {
-        if {$layer ni $target(supply_pin_layers)} {
-          lappend wrong_supply "[$term getName]:$layer"
-        }
-        continue
+      set ok [expr {$edge ne "" && $layer in $target(pin_layers)}]
+      if {$ok} {
+        set coordinate [dict get $edges $edge]
+        set ok [switch $edge {
+          top {expr {[$box yMax] == $coordinate}}
+          bottom {expr {[$box yMin] == $coordinate}}
+          left {expr {[$box xMin] == $coordinate}}
+          right {expr {[$box xMax] == $coordinate}}
+        }]
       }
-      set on_edge [switch $target(pin_edge) {
-        top {expr {[$box yMax] == $edge_coordinate}}
-        bottom {expr {[$box yMin] == $edge_coordinate}}
-        left {expr {[$box xMin] == $edge_coordinate}}
-        right {expr {[$box xMax] == $edge_coordinate}}
-      }]
-      if {!$on_edge || $layer ni $target(pin_layers)} {
-        lappend misplaced "[$term getName]:$layer"
+      # The pin placer holds a pin's centre to its span, not its whole shape
+      if {$ok && [llength $span]} {
+        lassign $span low high
+        if {$edge in {left right}} {
+          set centre [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+          set centre [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+        set ok [expr {$centre >= $low && $centre <= $high}]
+      }
+      if {!$ok} {
+        lappend misplaced "$name:$layer"
       }
     }
   }
+  if {$boxes == 0} {
+    lappend misplaced "$name:none"
+  }
 }
-result signal_pins [expr {[llength $misplaced] == 0}] "[llength $misplaced] off the $target(pin_edge) edge or off $target(pin_layers) [lrange $misplaced 0 4]"
-result supply_pins [expr {[llength $wrong_supply] == 0}] "[llength $wrong_supply] off $target(supply_pin_layers) [lrange $wrong_supply 0 4]"
+result signal_pins [expr {[llength $misplaced] == 0}] "[llength $misplaced] off their edge, span or $target(pin_layers) [lrange $misplaced 0 4]"
+set count [tcl::mathop::+ 0 {*}[dict values $wrong_supply]]
+result supply_pins [expr {$count == 0}] "$count shapes off $target(supply_pin_layers) ([join [lsort -stride 2 [dict get $wrong_supply]] " "])"
+foreach net $target(supply_nets) {
+  set count [expr {[dict exists $supply_pins $net] ? [dict get $supply_pins $net] : 0}]
+  result "supply $net" [expr {$count > 0}] "$count pin shapes"
+}
 
 # Routing layers: supply wires and the flow's layer settings
 set top_level [layer_index $target(top_layer)]
@@ -163,18 +273,27 @@ foreach {name range} [list signal_layers $signal_layers clock_layers $clock_laye
   result $name $ok "$range (within $target(lowest_signal_layer)-$target(top_layer))"
 }
 
-# Scan chain: from the scan input through every scan flop to the scan output,
-# through buffers and inverters that repair may have added
+# Scan chains
+# A link is a scan flop or a slice, entered at its scan input and left at its scan
+# output. Buffers and inverters that repair may have added are followed through.
+proc scan_link {inst} {
+  set master [[$inst getMaster] getName]
+  foreach {pattern pins} $::target(scan_links) {
+    if {[string match $pattern $master]} {
+      return $pins
+    }
+  }
+  return {}
+}
 proc chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match $::target(scan_master) $master] && $pin eq "SI"} {
-      lappend loads [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    set pins [scan_link $inst]
+    if {[llength $pins] && [[$iterm getMTerm] getName] eq [lindex $pins 0]} {
+      lappend loads $inst
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend loads {*}[chain_loads [$out getNet]]
@@ -203,38 +322,59 @@ proc reaches_port {net port} {
   }
   return 0
 }
-set scan_flops [lmap inst $cells {if {![string match $target(scan_master) [[$inst getMaster] getName]]} continue; set inst}]
-set net [[$block findBTerm $target(scan_in)] getNet]
-set visited [dict create]
-set length 0
-set broken ""
-set last ""
-while {$net ne "NULL" && $net ne ""} {
-  set loads [chain_loads $net]
-  if {[llength $loads] == 0} {
-    break
-  }
-  if {[llength $loads] > 1} {
-    set broken "[$net getName] feeds [llength $loads] scan inputs"
-    break
-  }
-  set inst [lindex $loads 0 1]
-  if {[dict exists $visited [$inst getName]]} {
-    set broken "loop at [$inst getName]"
-    break
-  }
-  dict set visited [$inst getName] 1
-  incr length
-  set last $inst
-  set net [[$inst findITerm QN] getNet]
-}
-set ends_at_port [expr {$last ne "" && $net ne "NULL" && [reaches_port $net $target(scan_out)]}]
-result scan_chain [expr {$broken eq "" && $ends_at_port && $length == [llength $scan_flops]}] \
-  "$length of [llength $scan_flops] scan flops from $target(scan_in)[expr {$ends_at_port ? " to $target(scan_out)" : ", not reaching $target(scan_out)"}] $broken"
-set avoided [expr {$last ne "" && [llength [lmap pattern $target(chain_end_avoid) {if {[string match $pattern [$last getName]]} {set pattern} else continue}]] > 0}]
-result chain_end [expr {!$avoided}] [expr {$last eq "" ? "no chain" : [$last getName]}]
 
-set unenabled 0
+set scan_flops [lmap inst $cells {if {![string match $target(scan_master) [[$inst getMaster] getName]]} continue; set inst}]
+set visited [dict create]
+set lengths {}
+foreach chain $target(scan_chains) {
+  lassign $chain scan_in scan_out first
+  set term [$block findBTerm $scan_in]
+  set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+  set links {}
+  set broken ""
+  while {$net ne "NULL" && $net ne ""} {
+    set loads [chain_loads $net]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      set broken ", [$net getName] feeds [llength $loads] scan inputs"
+      break
+    }
+    set inst [lindex $loads 0]
+    if {[dict exists $visited [$inst getName]]} {
+      set broken ", [$inst getName] entered twice"
+      break
+    }
+    dict set visited [$inst getName] 1
+    lappend links $inst
+    set net [[$inst findITerm [lindex [scan_link $inst] 1]] getNet]
+  }
+  set flops [lmap inst $links {if {[[$inst getMaster] isBlock]} continue; set inst}]
+  set blocks [lmap inst $links {if {![[$inst getMaster] isBlock]} continue; set inst}]
+  lappend lengths [llength $flops]
+  set last [lindex $links end]
+  set ends_at_port [expr {$last ne "" && $net ne "NULL" && [reaches_port $net $scan_out]}]
+  set ok [expr {$broken eq "" && $ends_at_port && [llength $flops] > 0}]
+  set detail "[llength $flops] scan flops"
+  if {$first ne ""} {
+    set entered [expr {[llength $blocks] ? [[lindex $blocks 0] getName] : "no slice"}]
+    set ok [expr {$ok && [llength $blocks] == 1 && [lindex $links 0] eq [lindex $blocks 0] \
+      && [string map {\\ ""} $entered] eq $first}]
+    set detail "through $entered, then $detail"
+  }
+  result "chain $scan_in" $ok "$detail[expr {$ends_at_port ? " to $scan_out" : ", not reaching $scan_out"}]$broken"
+  set avoided [expr {$last ne "" && [matches_any [$last getName] $target(chain_end_avoid)]}]
+  result "chain end $scan_out" [expr {!$avoided}] [expr {$last eq "" ? "no chain" : [$last getName]}]
+}
+set off_chain [lmap inst $scan_flops {if {[dict exists $visited [$inst getName]]} continue; $inst getName}]
+result chain_cover [expr {[llength $off_chain] == 0}] "[llength $off_chain] of [llength $scan_flops] scan flops on no chain [lrange $off_chain 0 4]"
+if {[llength $lengths] > 1} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  result chain_balance [expr {$spread <= $target(chain_balance)}] "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] scan flops (at most $target(chain_balance) apart)"
+}
+
+# Scan enable: every link's enable pin on the scan enable tree
 set enable_net [[$block findBTerm $target(scan_enable)] getNet]
 set enabled [dict create]
 set pending [list $enable_net]
@@ -243,7 +383,8 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SE"} {
+    set pins [scan_link $inst]
+    if {[llength $pins] && [[$iterm getMTerm] getName] eq [lindex $pins 2]} {
       dict set enabled [$inst getName] 1
     } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
@@ -254,14 +395,12 @@ while {[llength $pending]} {
     }
   }
 }
-foreach inst $scan_flops {
-  if {![dict exists $enabled [$inst getName]]} {
-    incr unenabled
-  }
-}
-result scan_enable [expr {$unenabled == 0}] "$unenabled scan flops not on $target(scan_enable)"
+set linked [lmap inst [concat $cells $macros] {if {![llength [scan_link $inst]]} continue; set inst}]
+set unenabled [lmap inst $linked {if {[dict exists $enabled [$inst getName]]} continue; $inst getName}]
+result scan_enable [expr {[llength $unenabled] == 0}] "[llength $unenabled] of [llength $linked] scan flops and blocks not on $target(scan_enable) [lrange $unenabled 0 4]"
 
-# Spare cells: share of the instances, and one cluster within reach of every cell
+# Spare cells: share of the instances, one cluster within reach of every cell,
+# and every spare flop on a chain
 set spares {}
 set logic 0
 set ties {}
@@ -296,6 +435,10 @@ foreach inst $cells {
   }
 }
 result spare_reach [expr {$far == 0 && [llength $ties] > 0}] "$far cells farther than $target(spare_reach) um from a spare cluster"
+set spare_flops [lmap inst $spares {if {![string match $target(scan_master) [[$inst getMaster] getName]]} continue; set inst}]
+set spare_off [lmap inst $spare_flops {if {[dict exists $visited [$inst getName]]} continue; $inst getName}]
+result spare_flops [expr {[llength $spare_flops] > 0 && [llength $spare_off] == 0}] \
+  "[expr {[llength $spare_flops] - [llength $spare_off]}] of [llength $spare_flops] on a chain [lrange $spare_off 0 4]"
 
 puts "failures: $failures"
 exit [expr {$failures > 0}]

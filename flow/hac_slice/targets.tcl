@@ -1,9 +1,10 @@
 # Floorplan and scan targets of the placed slice
 
 set target(max_utilization) 62.0
-set target(pin_edge) top
+set target(pin_sides) {top *}
 set target(pin_layers) {M3 M5}
 set target(supply_pin_layers) {M6}
+set target(supply_nets) {VDD VSS}
 set target(top_layer) M6
 set target(lowest_signal_layer) M2
 set target(macro_master) fakeregfile_128x64
@@ -11,8 +12,8 @@ set target(macro_columns) 4
 set target(macro_orient) {MY R0 MY R0}
 set target(macro_keepout) 1.0
 set target(edge_tolerance) 0.5
-set target(scan_in) scan_in
-set target(scan_out) scan_out
+set target(scan_chains) {{scan_in scan_out}}
+set target(scan_links) {SDFH* {SI QN SE}}
 set target(scan_enable) scan_en
 set target(scan_master) SDFH*
 set target(chain_end_avoid) {*stage1*}

@@ -104,3 +104,25 @@ $(TOP_DIR)/images/hac_top.png: $(TOP_DIR)/final.odb flow/layout_image.tcl
 
 .PHONY: top-final
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/images/hac_top.png
+
+# Placement check against the top's floorplan and scan targets. The DEF can be
+# that of another build, which starts no flow stage.
+TOP_CHECK_DEF ?= $(TOP_DIR)/place.def
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/place.check: $(TOP_CHECK_DEF) scripts/check_placement.tcl flow/hac_top/targets.tcl $(TOP_COMMON)
+	mkdir -p $(TOP_DIR)
+	env $(TOP_LAYOUT_ENV) CHECK_DEF=$(TOP_CHECK_DEF) CHECK_TARGETS=flow/hac_top/targets.tcl \
+	  $(call run_layout,scripts/check_placement.tcl,$@.log)
+	mv $@.log $@
+
+.PHONY: top-check
+top-check: $(TOP_DIR)/place.check
+
+# Equivalence of the final netlist with the RTL, each slice a box bound to its
+# Liberty view. Netlist and synthesis folder can be those of another build.
+TOP_EQUIVALENCE_NETLIST ?= $(TOP_DIR)/final.v
+TOP_EQUIVALENCE_SYNTH ?= $(TOP_DIR)/synth
+
+$(eval $(call equivalence_rules,hac_top,top,$(TOP_EQUIVALENCE_NETLIST),$(TOP_EQUIVALENCE_SYNTH),$(TOP_RTL_FILES),$(SLICE_LIB_SLOW)))

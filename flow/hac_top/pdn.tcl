@@ -24,7 +24,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 # Slices
 # The M7 straps land on the slices' M6 supply pins.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells hac_slice \
-  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MX} -halo [lrepeat 4 $slice_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

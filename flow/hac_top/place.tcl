@@ -96,7 +96,7 @@ dict for {name unit} $units {
 }
 
 # Global placement
-global_placement -timing_driven -virtual_cts -density 0.6
+global_placement -timing_driven -virtual_cts -density $place_density
 
 # Spares and chains
 source [file join [file dirname [info script]] spares.tcl]
