@@ -18,7 +18,7 @@ if {[dict size $slices] != 8} {
 # Outline
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $edge_margin 0 [expr {$die_width - $edge_margin}] $die_height]
 source $platform/openRoad/make_tracks.tcl
 apply_settings
 puts [format "Outline %.3f x %.3f um, spine %.3f um, column step %.3f um" \

@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the top's supply pins. The M5 straps stand 5.4 um apart and leave equal gaps at
 # both ends of the spine, because the drop peaked on rails that ran 10 um from the
 # last strap to the east edge, under the packer's flush register.
-set die_width [microns [[[block] getDieArea] xMax]]
+set core_width [microns [[[block] getCoreArea] dx]]
 set m5_pitch 5.4
-set m5_offset [expr {($die_width - $m5_pitch * floor($die_width / $m5_pitch)) / 2 + $m5_pitch / 2}]
+set m5_offset [expr {($core_width - $m5_pitch * floor($core_width / $m5_pitch)) / 2 + $m5_pitch / 2}]
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

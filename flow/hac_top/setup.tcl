@@ -36,7 +36,11 @@ set slice_master [[ord::get_db] findMaster hac_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [expr {ceil([microns [$slice_master getHeight]] / $row_height - 1e-6) * $row_height}]
 set column_step [expr {ceil(($slice_width + $channel) / $column_grid - 1e-6) * $column_grid}]
-set die_width [expr {ceil((3 * $column_step + $slice_width) / $site_width - 1e-6) * $site_width}]
+
+# The core stops short of the west and east edges, so that rails and straps end
+# inside the die and only the M7 straps become supply pins.
+set edge_margin [expr {2 * $column_grid}]
+set die_width [expr {ceil((3 * $column_step + $slice_width + 2 * $edge_margin) / $site_width - 1e-6) * $site_width}]
 set die_height [expr {2 * $slice_height + $spine_height}]
 set spine_bottom $slice_height
 set spine_top [expr {$slice_height + $spine_height}]
@@ -45,7 +49,7 @@ set spine_top [expr {$slice_height + $spine_height}]
 # north row, so that the two slices of a quad's columns share one column. Returns the
 # lower left corner in um and the orientation.
 proc slice_site {index} {
-  set x [expr {($index / 2) * $::column_step}]
+  set x [expr {$::edge_margin + ($index / 2) * $::column_step}]
   if {$index % 2 == 0} {
     return [list $x 0 R0]
   }
