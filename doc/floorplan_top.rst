@@ -39,8 +39,11 @@ slice's size from its LEF and works out the rest:
 The column step is a multiple of 0.432 um, the common pitch of the sites (54 nm)
 and of M3 and M5 (36 and 48 nm), so the slices' pins on M3 and M5 fall on the
 top's tracks in every column. The aspect ratio is 1.49:1. The slices touch the
-die edges, and the channels between them hold no rows, so they carry only the
-supply straps.
+north and south die edges, and the channels between them hold no rows, so they
+carry only the supply straps. The core stops 0.864 um (two steps of 0.432 um)
+short of the west and east die edges, and the slices move in with it. The rails
+and the M6 straps then end inside the die, so that the top's only supply pins are
+its M7 straps.
 
 Slice i goes to column i/2 (counted from the west), the even slices in the south
 row and the odd ones in the north row. The two slices that own a quad's columns,
@@ -138,8 +141,8 @@ Power grid
      - rails of the spine's rows
    * - M5
      - vertical
-     - 0.12, 10.8
-     - spine
+     - 0.12, 5.4
+     - spine, with equal gaps at both ends
    * - M6
      - horizontal
      - 0.288, 10.8
@@ -148,6 +151,12 @@ Power grid
      - vertical
      - 0.544, 10.8
      - whole die, the top's supply pins
+
+The M5 straps first stood 10.8 um apart from 2.7 um, which left the last one
+10 um short of the east edge. The packer's flush register gathers beside its port
+there, and the static drop on its rails read 1.11% on VDD and 1.19% on VSS in
+sign-off, against the top's share of 1.0%. At 5.4 um, with the gaps at both ends
+made equal, it read 0.52% and 0.49% (run hac_top.fix2 on the top-route-2 layout).
 
 The M7 straps land on the slices' M6 supply pins. Every M6 to M7 connection uses a
 cut pitch of 78 nm, because the default via arrays put V6 cuts 34 nm apart and the
