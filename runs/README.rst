@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record beside this table, and
 slice-route-1 to slice-route-4 share one, as do slice-route-5 to slice-route-7,
-top-cts-1 and top-route-1, and slice-final-1 to slice-signoff-2
+top-cts-1 and top-route-1, top-route-2 and top-route-3 (``top-route-2.rst``), and slice-final-1 to slice-signoff-2
 (``slice-signoff-1.rst``). The top's area is that of its die, with the
 slices counted in the utilization.
 Timing is at SS in the functional mode, with ideal clocks at placement and
@@ -167,3 +167,23 @@ run. Runs that stopped before extraction were not timed.
      - 0
      - 0
      - 120,862, 73.0%
+   * - top-route-2
+     - 2026-12-23
+     - b8dbdf9
+     - route
+     - 3.4
+     - 0
+     - 5.4
+     - 0
+     - 0
+     - 120,862, 72.9%
+   * - top-route-3
+     - 2026-12-23
+     - 1a00b67
+     - route
+     - -5.5
+     - -5.5
+     - 6.4
+     - 0
+     - 0
+     - 121,355, 73.0%
