@@ -37,10 +37,10 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/hac_top.toml --early $(BUILD)/hac_top/place.def -j $(THREADS) --out $(CI_OUT)/hac_top.early
 
 ci-equiv: ci-flow
-	$(MAKE) THREADS=$(THREADS) slice-equiv
+	$(MAKE) THREADS=$(THREADS) slice-equiv top-equiv
 
 ci-check: ci-flow
-	$(MAKE) THREADS=$(THREADS) slice-check
+	$(MAKE) THREADS=$(THREADS) slice-check top-check
 
 # Pictures for the documents, made from the final layouts' images
 .PHONY: images
@@ -62,10 +62,13 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff:
-	$(MAKE) THREADS=$(THREADS) slice-final slice-views top-final
+	$(MAKE) THREADS=$(THREADS) slice-final slice-views top-slice-typical top-final top-views
 	mkdir -p $(HANDOFF)/hac_slice $(HANDOFF)/hac_top
 	cp $(BUILD)/hac_slice/final.gds $(BUILD)/hac_slice/final.v $(BUILD)/hac_slice/final.spef \
 	  $(BUILD)/hac_slice/views/hac_slice.lef $(BUILD)/hac_slice/views/hac_slice_slow.lib \
-	  $(BUILD)/hac_slice/views/hac_slice_fast.lib constraints/hac_slice.sdc $(HANDOFF)/hac_slice/
+	  $(BUILD)/hac_slice/views/hac_slice_fast.lib $(BUILD)/hac_top/slice_typical/views/hac_slice_typical.lib \
+	  constraints/hac_slice.sdc $(HANDOFF)/hac_slice/
 	cp $(BUILD)/hac_top/final.gds $(BUILD)/hac_top/final.v $(BUILD)/hac_top/final.spef \
+	  $(BUILD)/hac_top/views/hac_top.lef $(BUILD)/hac_top/views/hac_top_slow.lib \
+	  $(BUILD)/hac_top/views/hac_top_fast.lib $(BUILD)/hac_top/views/hac_top_typical.lib \
 	  constraints/hac_top.sdc $(HANDOFF)/hac_top/

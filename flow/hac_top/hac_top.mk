@@ -80,6 +80,24 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sum
 .PHONY: top-route
 top-route: $(TOP_DIR)/route.odb
 
+# Views of the top for the chip, one session a corner. The typical one reads the
+# slice's typical view.
+TOP_VIEW_ENV := $(TOP_LAYOUT_ENV) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
+  TYPICAL_LIB_FILES="$(call corner_libs,TT)"
+
+$(TOP_DIR)/views.sum: $(TOP_DIR)/route.odb $(SLICE_LIB_TYPICAL) FORCE
+	$(call write_sum,$@,$< $(TOP_COMMON) $(SLICE_LIB_TYPICAL) flow/hac_top/views.tcl,$(TOOL_VERSIONS) $(VT_TAGS))
+
+$(TOP_DIR)/views/hac_top_%.lib: $(TOP_DIR)/views.sum
+	env $(TOP_VIEW_ENV) VIEW_CORNER=$* $(call run_layout,flow/hac_top/views.tcl,$(TOP_DIR)/views_$*.log)
+
+$(TOP_DIR)/views/hac_top.lef: $(TOP_DIR)/views/hac_top_slow.lib
+
+TOP_VIEWS := $(TOP_DIR)/views/hac_top.lef $(addprefix $(TOP_DIR)/views/hac_top_,slow.lib fast.lib typical.lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
 $(TOP_DIR)/final.sum: $(TOP_DIR)/route.odb FORCE
 	$(call write_sum,$@,$< $(TOP_COMMON) flow/hac_top/final.tcl,$(TOOL_VERSIONS) $(VT_TAGS))
 
@@ -104,3 +122,25 @@ $(TOP_DIR)/images/hac_top.png: $(TOP_DIR)/final.odb flow/layout_image.tcl
 
 .PHONY: top-final
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/images/hac_top.png
+
+# Placement check against the top's floorplan and scan targets. The DEF can be
+# that of another build, which starts no flow stage.
+TOP_CHECK_DEF ?= $(TOP_DIR)/place.def
+
+$(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+
+$(TOP_DIR)/place.check: $(TOP_CHECK_DEF) scripts/check_placement.tcl flow/hac_top/targets.tcl $(TOP_COMMON)
+	mkdir -p $(TOP_DIR)
+	env $(TOP_LAYOUT_ENV) CHECK_DEF=$(TOP_CHECK_DEF) CHECK_TARGETS=flow/hac_top/targets.tcl \
+	  $(call run_layout,scripts/check_placement.tcl,$@.log)
+	mv $@.log $@
+
+.PHONY: top-check
+top-check: $(TOP_DIR)/place.check
+
+# Equivalence of the final netlist with the RTL, each slice a box bound to its
+# Liberty view. Netlist and synthesis folder can be those of another build.
+TOP_EQUIVALENCE_NETLIST ?= $(TOP_DIR)/final.v
+TOP_EQUIVALENCE_SYNTH ?= $(TOP_DIR)/synth
+
+$(eval $(call equivalence_rules,hac_top,top,$(TOP_EQUIVALENCE_NETLIST),$(TOP_EQUIVALENCE_SYNTH),$(TOP_RTL_FILES),$(SLICE_LIB_SLOW)))
