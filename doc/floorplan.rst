@@ -1,82 +1,87 @@
 Slice floorplan
 ===============
 
-The slice, ``hac_slice``, is a hardened block of 99.9 x 105.03 um (core 99.792 x
-104.49 um, with one site column and one row of margin on each side). Its eight
-register files stand in four columns against the south edge, one column a lane,
-and all of its pins are on the north edge, which faces the spine in the top's
-south row. The top places the north-row copies MX, so their pins face south onto
-the same spine. The scripts are in ``flow/hac_slice``, the common procedures in
-``flow/lib`` and the constraints in ``constraints/hac_slice.sdc``.
+The slice, ``hac_slice``, is a hardened block of 110.268 x 116.64 um at five
+lights (core 110.16 x 116.10 um, with one site column and one row of margin on
+each side). Its ten register files stand in five columns against the south edge,
+one column a lane, and all of its pins are on the north edge, which faces the
+spine in the top's south row. The top places the north-row copies MX, so their
+pins face south onto the same spine. The scripts are in ``flow/hac_slice``, the
+common procedures in ``flow/lib`` and the constraints in
+``constraints/hac_slice.sdc``.
+
+The floorplan script counts the macro columns in the netlist and takes the
+outline for that count from a table in ``flow/hac_slice/setup.tcl``. Four lights
+keep the earlier outline of 99.792 x 104.49 um (die 99.9 x 105.03 um), whose
+derivation and figures are in the run records slice-place-1 to slice-signoff-1.
 
 Outline
 -------
 
-The synthesis of the complete slice RTL gives 23,779 cells, 4,873 of them
-flops, and the 8 register files. It uses RVT and LVT cells of the slow corner
-(20,723 RVT and 3,048 LVT, no SLVT), well clear of the 28% SLVT limit. From it we
-estimated the placed cell area and added 10% for the clock tree and repair:
+The synthesis of the slice at five lights (slice5-place-1) gives 28,535 cells,
+5,868 of them flops, and the 10 register files. It uses RVT and LVT cells of the
+slow corner (24,755 RVT and 3,780 LVT, no SLVT). We scaled its cell area by the
+growth that the four-light slice showed from synthesis to routing:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Standard cells from synthesis
+   * - Standard cells from synthesis, four lights (slice-signoff-1)
      - 3,428
-   * - Scan flops in place of plain flops (4,873 x 0.073)
-     - 355
-   * - Taps and end caps
-     - 54
-   * - Tie cells, one for each tied pin (581, mostly the write masks)
-     - 25
-   * - Buffers and sizing in placement
-     - 140
-   * - Spare clusters (64)
-     - 83
-   * - Placed cell area
-     - 4,091
-   * - Growth to the routed slice, 10%
-     - 409
-   * - Register files, 8 x 8.36 x 33.6 um
-     - 2,247
+   * - Routed cells, taps, tree and repair, four lights (slice-signoff-1)
+     - 4,199
+   * - Standard cells from synthesis, five lights (slice5-place-1)
+     - 4,146
+   * - Routed cell area, 4,146 x 4,199 / 3,428
+     - 5,078
+   * - Register files, 10 x 8.36 x 33.6 um
+     - 2,809
    * - Total on the routed slice
-     - 6,747
+     - 7,887
    * - Core at 62% utilization
-     - 10,882
+     - 12,722
 
-The first routed slice on that core (101.952 x 106.92 um) grew only 2.5% from
-placement to routing (4,091 to 4,193 um2), because timing was met at placement
-and the repair after the clock tree was small. It ended at 59.1%. We then derived
-the core again from the routed cell area: (4,193 + 2,247) / 0.62 = 10,387 um2.
-A core of 99.792 x 104.22 um routed at 62.1% once the register files' checks were
-derated late only (slightly more hold repair), so the core got one more row. The
-chosen core of 99.792 x 104.49 um (10,427 um2) routes at 61.8% with the input
-buffers:
+The shape comes from the top. With four slices across, 8.1 um channels and the
+75.06 um spine, a slice of width w and height h gives a top of about (4w + 24)
+x (2h + 75) um, and the top must stay near 1.5:1. Keeping the four-light height
+would have needed a core of 121.8 x 104.49 um and a top of about 512 x 285 um
+(1.8:1). We kept the width a multiple of 0.432 um, so that a column flush with
+the east edge meets the tracks as at four lights, and chose a core of 110.16 x
+115.56 um (12,730 um2). It routed at 62.1% (slice5-route-1), because the routed
+cells took 5,096 um2, 0.4% over the estimate, and the placement check allows
+62.0%. The core then got two more rows, (5,096 + 2,809) / 0.62 = 12,750 um2 at
+least, which gives the present 110.16 x 116.10 um (12,790 um2):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Run
      - Cell area (um2)
      - Utilization
    * - Placed
-     - 4,084
-     - 60.7%
+     - slice5-place-3
+     - 4,934
+     - 60.8% of 12,730 um2
    * - Clock tree and repair
-     - 4,148
-     - 61.3%
+     - slice5-place-3
+     - 5,025
+     - 61.5% of 12,730 um2
    * - Routed
-     - 4,199
-     - 61.8%
+     - slice5-route-1
+     - 5,096
+     - 62.1% of 12,730 um2
+   * - Routed
+     - slice5-route-2
+     - 5,118
+     - 62.0% of 12,790 um2
 
-A change of the RTL that adds cells, or a repair that grows the slice by more
-than this run did, takes it over 62%, and the outline must then be derived again.
-
-The width follows from the macro columns: four columns of 8.36 um and two valleys
-of 33.09 um make 99.792 um. The height is two macros (67.2 um) and a band of about
-37.3 um along the north edge. With this slice the top's rule for its outline gives
-a die of about 424 x 285 um.
+With this slice the top's rule for its outline gives a column step of 118.368
+um, a die of 465.4 x 308.3 um and an aspect ratio of 1.51:1. A change of the RTL
+that adds cells, or a repair that grows the slice by more than these runs did,
+takes it over 62%, and the outline must then be derived again.
 
 Macro arrangement
 -----------------
@@ -97,40 +102,68 @@ Macro arrangement
    * - 1
      - 1
      - R0
-     - 41.464
+     - 35.704
      - west, into valley A
    * - 2
      - 2
      - MY
-     - 49.980 (0.156 um from column 1)
+     - 44.220 (0.156 um from column 1)
      - east, into valley B
    * - 3
      - 3
      - R0
-     - 91.432 (flush with the core edge)
+     - 79.768
      - west, into valley B
+   * - 4
+     - 4
+     - R0
+     - 101.800 (flush with the core edge)
+     - west, into valley C
 
 Buffer 0 of each lane is the lower macro and buffer 1 the upper. All pins of the
-register file are on one edge (M4), and each lane's read data, write data and
-merge loop sit between its own two macros and the next lane's, so each valley of
-33 um holds the logic of two lanes. Columns 1 and 2 stand back to back because
-their pinless edges need no room between them. The floorplan script finds the
-macros by master name and takes lane and buffer from the instance name, so the
-arrangement follows the RTL if the lane count changes.
+register file are on its west edge (M4), read data in the lowest 9 um, then
+write data, addresses, the tied write masks and the enables. A lane's merge loop
+reads and writes both of its macros, so the two stand in one column and the
+lane's logic lies along their pins. Columns pair up from the west, MY then R0,
+so that each pair turns its pins into one valley that holds two lanes, and the
+pairs stand back to back because their pinless edges need no room between them.
+With five lanes the last column has no partner. It stands R0 and flush with the
+east core edge, where its pins meet the tracks as every R0 column's do, and
+faces a valley of its own. Every lane gets the same share of the free width,
+(110.16 - 5 x 8.36) / 5 = 13.67 um, so valleys A and B are about 27.3 um wide
+and valley C 13.7 um. The floorplan script finds the macros by master name,
+takes lane and buffer from the instance name and applies the same rule to any
+lane count. At four lights it gives the earlier columns.
 
 The columns are not exactly flush or abutting, for a reason of routing. The
 register file's pins are 24 nm wide and end 24 nm short of the macro's own M4
 rails, and the M3 and M5 tracks meet them in a pattern that repeats every 0.144
 um. The router reaches a mirrored pin cleanly only where it meets the tracks as
 an R0 pin does. Column 0 therefore stands 12 nm from the core edge, column 2 a
-whole number of 0.144 um steps east of column 0, and column 1 a whole number of
-steps west of column 3. Placed flush, the mirrored columns left over 1,200 router
-violations at their pins.
+whole number of 0.144 um steps east of column 0, and columns 1 and 3 a whole
+number of steps west of column 4. Placed flush, the mirrored columns of the
+four-light slice left over 1,200 router violations at their pins
+(slice-route-1).
 
-The band along the north edge holds the input registers, the ingress queues, the
-declaration queues, the scoreboard, the reducer and the return stage. Placement
-is free within the core, and these units settle in the band because their pins
-and most of their connections are there.
+The band of about 48.9 um along the north edge holds the input registers, the
+lane queues, the declaration queues, the scoreboard and the return stage.
+Placement is free within the core, and these units settle in the band because
+their pins and most of their connections are there. The reducer is the
+exception. It captures the 56-bit record of every lane from the macros' read
+data and settles low in valley B, next to the read-data pins (slice5-place-1).
+
+Over the macros the only layer that runs east to west is M6, because the
+register file blocks M1 to M4. The records of lanes 0 and 1 therefore cross the
+back-to-back columns 1 and 2 on M6, between about 15 and 30 um above the south
+edge, and this is the slice's tightest spot. In slice5-place-1 a global route of
+the placed slice left two gcells over capacity by one track, both at the west
+edge of column 1. A spare cluster had been split across columns 1 and 2 there,
+and the scan chain swept over the pair in every strip of its west half.
+Clusters now stay whole on one side of a macro, the chain's halves meet in the
+middle of column 2, and placement is routability-driven. After that the spot
+still reads 100 to 102% of what detailed routing can fill, with one gcell over
+by one track in some runs, and the router finishes it without a violation
+(slice5-place-2, slice5-place-3, slice5-route-1).
 
 Rows are cut 1.5 um to the sides and 1.08 um above and below each macro, which
 is the keep-out. Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um in a
@@ -140,7 +173,7 @@ macros.
 Pins
 ----
 
-The 365 signal pins are on the north edge, on M3 and M5. Their order along the
+The 370 signal pins (five lights) are on the north edge, on M3 and M5. Their order along the
 edge follows a first global placement, so each pin sits above the logic that it
 feeds. The supply pins are the M6 straps, which run from the west to the east
 die edge.
@@ -189,16 +222,19 @@ After the floorplan, every flop is replaced by the scan flop of the same size an
 flavour (``DFFHQNx1`` by ``SDFHx1``), with its scan enable on ``scan_en``. The
 kit's scan flop has only an inverted output, so the chain inverts at every stage.
 After global placement one chain is stitched by location from ``scan_in`` through
-all 4,937 scan flops (the spare flops included) to ``scan_out``. The west half of
-the core is swept in horizontal strips of 10 um from north to south and the east
-half from south to north, so both ends are near the pins and no hop crosses more
-than the two centre columns. ``scan_out`` gets a buffer of its own, because the
+all 5,940 scan flops (the spare flops included, slice5-place-3) to
+``scan_out``. The west half of the core is swept in horizontal strips of 10 um
+from north to south and the east half from south to north, so both ends are near
+the pins. The halves meet in the middle of the macro column nearest the core's
+centre (column 2), so that no strip sweeps over the back-to-back columns 1 and 2. ``scan_out`` gets a buffer of its own, because the
 last flop already drives its functional net. A flop named as a synchronizer's
 first stage is never the last in the chain (the slice has none).
 
-Spare cells are 2% of the slice's instances, in 64 clusters on an 8 x 8 grid of
-12.5 x 13.1 um pitch. A grid point that falls on a macro or its keep-out moves
-sideways into the nearest valley. Each cluster has ``NAND2x1``, ``NOR2x1``,
+Spare cells are 2% of the slice's instances, in 72 clusters on an 8 x 9 grid of
+13.8 x 12.9 um pitch (slice5-place-3). A grid point that falls on a macro or its
+keep-out moves sideways into the nearest valley, far enough that the whole
+cluster stays on that side, because a cluster split across a macro pair ties
+its gates over the pair on M6. Each cluster has ``NAND2x1``, ``NOR2x1``,
 ``INVx1``, ``AO22x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx2`` and one
 ``SDFHx1``, and a ``TIELOx1`` that holds their inputs. Signals are routed from M2
 upwards, so the ties carry no M1 wiring and a metal-only change can take a spare
@@ -257,6 +293,40 @@ All figures are at SS in the functional mode, with 25 ps of setup uncertainty,
 5% derates on cells and wires and 10% on the register files, and scan flops in
 place. Hold is at SS and FF with 8 ps of uncertainty. The register files have a
 typical view only, so every figure that involves them is an estimate.
+
+At five lights the flow's figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - Placed, ideal clocks
+     - slice5-place-3
+     - -18.7
+     - 33.1 (SS only)
+   * - Clock tree, 11 ps skew
+     - slice5-place-3
+     - 4.6
+     - 8.0
+   * - Routed, extracted (SS / FF)
+     - slice5-route-1
+     - 17.1 / 223.1
+     - 25.5 / 10.4
+   * - Routed, extracted (SS / FF)
+     - slice5-route-2
+     - 12.6 / not taken
+     - not taken / 10.0
+
+The worst placed paths run from the reducer's ``pixel_valid`` through the
+release grant and the merge lanes' stall to the lane queues' entries. After the
+clock tree they are the merge loops, from a lane's ``e2_record`` through the
+adder to the write data of its register files. Sign-off has not been run at five
+lights.
+
+The figures at four lights (slice-signoff-1) are:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,9 @@ Runs
 Each run that decided something has a record beside this table, and
 slice-route-1 to slice-route-4 share one, as do slice-route-5 to slice-route-7,
 top-cts-1 and top-route-1, and slice-final-1 to slice-signoff-2
-(``slice-signoff-1.rst``). The top's area is that of its die, with the
+(``slice-signoff-1.rst``). The slice5 runs are of the slice at five lights,
+with ``LIGHTS`` set to 5 in the work tree only, and slice5-route-1 and
+slice5-route-2 share ``slice5-route-1.rst``. The top's area is that of its die, with the
 slices counted in the utilization.
 Timing is at SS in the functional mode, with ideal clocks at placement and
 propagated clocks from the clock tree on.
@@ -167,3 +169,53 @@ run. Runs that stopped before extraction were not timed.
      - 0
      - 0
      - 120,862, 73.0%
+   * - slice5-place-1
+     - 2026-12-23
+     - slice-fp5 work tree
+     - place
+     - -18.5
+     - -18.5
+     - 33.1
+     - 2
+     - not routed
+     - 12,730, 60.8%
+   * - slice5-place-2
+     - 2026-12-23
+     - slice-fp5 work tree
+     - place
+     - -18.7
+     - -18.7
+     - 33.1
+     - 0
+     - not routed
+     - 12,730, 60.8%
+   * - slice5-place-3
+     - 2026-12-23
+     - slice-fp5 work tree
+     - place
+     - -18.7
+     - -18.7
+     - 33.1
+     - 1
+     - not routed
+     - 12,730, 60.8%
+   * - slice5-route-1
+     - 2026-12-23
+     - slice-fp5 work tree
+     - route
+     - 17.1
+     - 0
+     - 10.4
+     - 4 edges by one track
+     - 0
+     - 12,730, 62.1%
+   * - slice5-route-2
+     - 2026-12-23
+     - slice-fp5 work tree
+     - route
+     - 12.6
+     - 0
+     - 10.0
+     - 1 edge by one track
+     - 0
+     - 12,790, 62.0%

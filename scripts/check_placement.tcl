@@ -72,22 +72,32 @@ result row_density [expr {$density <= $place_density}] [format "%.3f of %.0f um2
 set unplaced [llength [lmap inst [concat $cells $macros] {if {[$inst isPlaced]} continue; set inst}]]
 result placed [expr {$unplaced == 0}] "$unplaced unplaced"
 
-# Macro columns of the slice, west to east
+# Macro columns of the slice, west to east, with the targets for their count
 if {[info exists target(macro_master)]} {
   set columns [dict create]
+  set column_macros 0
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne $target(macro_master)} continue
     dict lappend columns [[$inst getBBox] xMin] $inst
+    incr column_macros
   }
   set column_keys [lsort -integer [dict keys $columns]]
-  result macro_columns [expr {[llength $column_keys] == $target(macro_columns)}] "[llength $column_keys] columns"
+  set expected_columns [expr {$column_macros / $target(macros_per_column)}]
+  set known [dict exists $target(macro_orient) $expected_columns]
+  result macro_columns [expr {$known && [llength $column_keys] == $expected_columns}] \
+    "[llength $column_keys] columns for $column_macros macros[expr {$known ? "" : ", no target for $expected_columns columns"}]"
+  set orients [expr {$known ? [dict get $target(macro_orient) $expected_columns] : {}}]
+  set pairs [expr {$known ? [dict get $target(back_to_back) $expected_columns] : {}}]
   set index 0
-  set previous_right ""
+  set lefts {}
+  set rights {}
   foreach key $column_keys {
-    set expected [lindex $target(macro_orient) $index]
+    set expected [lindex $orients $index]
     set bottom [um [$core yMax]]
     set right 0
-    foreach inst [dict get $columns $key] {
+    set members [dict get $columns $key]
+    result "column $index size" [expr {[llength $members] == $target(macros_per_column)}] "[llength $members] macros"
+    foreach inst $members {
       set orient [$inst getOrient]
       set ok [expr {$orient eq $expected}]
       result "orient [$inst getName]" $ok "$orient (column $index wants $expected)"
@@ -104,12 +114,18 @@ if {[info exists target(macro_master)]} {
       set gap [expr {[um [$core xMax]] - $right}]
       result "column $index east" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um from the east core edge" $gap]
     }
-    if {$index == 2} {
-      set gap [expr {[um $key] - $previous_right}]
-      result "columns 1 and 2" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um apart" $gap]
-    }
-    set previous_right $right
+    lappend lefts [um $key]
+    lappend rights $right
     incr index
+  }
+  foreach pair $pairs {
+    lassign $pair first second
+    if {$second >= [llength $lefts]} {
+      result "columns $first and $second" 0 "no column $second"
+      continue
+    }
+    set gap [expr {[lindex $lefts $second] - [lindex $rights $first]}]
+    result "columns $first and $second" [expr {$gap <= $target(edge_tolerance)}] [format "%.3f um apart" $gap]
   }
 }
 

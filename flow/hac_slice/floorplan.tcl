@@ -6,7 +6,13 @@ read_verilog $::env(NETLIST)
 link_design $::env(BLOCK)
 read_sdc $::env(SDC_FILE)
 
-# Outline
+# Outline for the netlist's lane count
+set columns [macro_columns $macro_master $macro_pattern]
+set lanes [llength $columns]
+if {![dict exists $outlines $lanes]} {
+  error "no outline for $lanes macro columns"
+}
+lassign [dict get $outlines $lanes] core_width core_height
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
   -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
@@ -18,9 +24,29 @@ remove_buffers
 repair_tie_fanout -separation 0.5
 
 # Macro columns
-set columns [macro_columns $macro_master $macro_pattern]
-foreach column $columns x $column_x orient $column_orient {
-  place_macro_column $column $x $orient
+# Columns pair up west to east, MY then R0, so that each pair turns its pins
+# into the valley between them, and the pairs stand back to back. With an odd
+# lane count the last column is R0 and flush with the east edge, facing a
+# valley of its own. Every lane gets the same share of the free width.
+set share [expr {($core_width - $lanes * $macro_width) / $lanes}]
+set west [expr {$margin_x + $mirrored_offset}]
+set east [expr {$margin_x + $core_width - $macro_width}]
+set nominal $margin_x
+set right $margin_x
+for {set column 0} {$column < $lanes} {incr column} {
+  if {$column % 2 == 0 && $column < $lanes - 1} {
+    set orient MY
+    set steps [expr {int(ceil(($right + ($column > 0 ? $back_to_back_gap : 0) - $west) / $track_step - 1e-6))}]
+    set x [expr {$west + $steps * $track_step}]
+  } else {
+    set orient R0
+    set nominal [expr {$nominal + ($column % 2 ? 2 : 1) * $share}]
+    set x [expr {$east - round(($east - $nominal) / $track_step) * $track_step}]
+  }
+  place_macro_column [lindex $columns $column] $x $orient
+  puts [format "macro column %d: %s at x %.3f um" $column $orient $x]
+  set nominal [expr {$nominal + $macro_width}]
+  set right [expr {$x + $macro_width}]
 }
 
 # Taps and keep-outs

@@ -12,8 +12,10 @@ set_dont_use $dont_use
 global_placement -skip_io -density $place_density
 place_pins_on_edge top {M3 M5} {M4}
 
-# Timing-driven placement
-global_placement -timing_driven -density $place_density
+# Timing- and routability-driven placement. Over the macros only M6 runs
+# east to west, and the records that the reducer gathers from every lane
+# cross the macro columns there.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Spare clusters: the gates and the flop, without the tie cell, count
 # against the slice's own instances
@@ -25,12 +27,13 @@ foreach inst [[block] getInsts] {
   }
 }
 set cluster_size [expr {[llength $spare_gates] + 1}]
+set cluster_span [expr {0.3 * $cluster_size + 1.5}]
 set clusters [expr {int(ceil($spare_share * $logic_cells / $cluster_size))}]
 set pitch $spare_pitch
-while {[llength [spare_sites $pitch $halo_x]] < $clusters} {
+while {[llength [spare_sites $pitch $halo_x $cluster_span]] < $clusters} {
   set pitch [expr {$pitch - 0.5}]
 }
-set spares [place_spare_clusters [spare_sites $pitch $halo_x] $spare_gates $spare_flop $spare_tie core_clk scan_en]
+set spares [place_spare_clusters [spare_sites $pitch $halo_x $cluster_span] $spare_gates $spare_flop $spare_tie core_clk scan_en]
 puts "spare cells: [llength $spares] of $logic_cells, grid pitch $pitch um"
 
 # Scan chain by location

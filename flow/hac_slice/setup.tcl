@@ -5,38 +5,34 @@ foreach library [lsort [glob [file join $flow_dir lib *.tcl]]] {
   source $library
 }
 
-# Outline, derived in the floorplan document
-set core_width 99.792
-set core_height 104.490
+# Outline for each lane count (one macro column a lane), derived in the
+# floorplan document. Widths are multiples of 0.432 um, so that a column flush
+# with the east edge meets the tracks the same way at every lane count.
+set outlines {
+  4 {99.792 104.490}
+  5 {110.160 116.100}
+}
 
 # A margin of one site column and one row between die and core keeps the
 # rails off the die edge, so that the supply pins are the M6 straps alone
 set margin_x 0.054
 set margin_y 0.270
 
-# Macro columns, one lane each, against the south edge. Columns 0 and 2 are
-# mirrored so that each pair turns its pins into the valley between them.
+# Macro columns
 set macro_master fakeregfile_128x64
 set macro_pattern {g_lane\\?\[(\d+)\\?\].*g_buffer\\?\[(\d+)\\?\]}
 set macro_width 8.360
-set valley [expr {($core_width - 4 * $macro_width) / 2}]
-set column_orient {MY R0 MY R0}
 
 # Macro pins meet the router's M3 and M5 tracks in a pattern that repeats every
 # 0.144 um, and the router reaches a mirrored pin cleanly only where it meets
-# the tracks as an R0 pin does. Column 3 stands flush with the east core edge
-# and column 1 a whole number of those steps west of it. Column 0 stands 12 nm
-# east of the west core edge, where its mirrored pins meet the tracks in the
-# same way, and column 2 a whole number of steps east of it, at least 60 nm clear
-# of column 1. Elsewhere the router reached the mirrored pins only through vias
-# that broke the M4 spacing rules against the macros' own rails.
+# the tracks as an R0 pin does. R0 columns therefore stand a whole number of
+# those steps west of the east core edge, and MY columns a whole number of steps
+# east of a point 12 nm inside the west core edge. Elsewhere the router reached
+# the mirrored pins only through vias that broke the M4 spacing rules against
+# the macros' own rails.
 set track_step 0.144
-set column_3 [expr {$margin_x + $core_width - $macro_width}]
-set column_1 [expr {$column_3 - round(($column_3 - $margin_x - $macro_width - $valley) / $track_step) * $track_step}]
-set column_0 [expr {$margin_x + 0.012}]
-set steps [expr {int(ceil(($column_1 + $macro_width + 0.060 - $column_0) / $track_step - 1e-6))}]
-set column_2 [expr {$column_0 + $steps * $track_step}]
-set column_x [list $column_0 $column_1 $column_2 $column_3]
+set mirrored_offset 0.012
+set back_to_back_gap 0.060
 
 # Keep-out around the macros, where rows are cut
 set halo_x 1.5

@@ -8,8 +8,15 @@ set target(supply_nets) {VDD VSS}
 set target(top_layer) M6
 set target(lowest_signal_layer) M2
 set target(macro_master) fakeregfile_128x64
-set target(macro_columns) 4
-set target(macro_orient) {MY R0 MY R0}
+set target(macros_per_column) 2
+set target(macro_orient) {
+  4 {MY R0 MY R0}
+  5 {MY R0 MY R0 R0}
+}
+set target(back_to_back) {
+  4 {{1 2}}
+  5 {{1 2}}
+}
 set target(macro_keepout) 1.0
 set target(edge_tolerance) 0.5
 set target(scan_chains) {{scan_in scan_out}}

@@ -65,11 +65,22 @@ proc swap_scan_flops {enable_port} {
 # One chain through every scan flop, by location. The west half of the core is
 # swept in horizontal strips from north to south, the east half from south to
 # north, each strip in the opposite direction of the one before, so that both
-# ends lie at the north edge and no hop crosses more than the centre macros.
+# ends lie at the north edge. The halves meet at the middle of the macro
+# column nearest the core's centre, so that no strip sweeps over that column
+# and its back-to-back neighbour, where only M6 crosses.
 # A flop matching one of the avoid patterns never ends the chain.
 proc stitch_scan_chain {in_port out_port strip_height avoid out_buffer} {
   set core [[block] getCoreArea]
-  set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre $middle
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set column [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {abs($column - $middle) < abs($centre - $middle) || $centre == $middle} {
+      set centre $column
+    }
+  }
   set strip_dbu [dbu $strip_height]
   set flops {}
   foreach inst [instances_of SDFH*] {

@@ -1,8 +1,11 @@
 # Spare cell clusters
 
 # Grid points over the core, no further apart than the pitch. A point that
-# falls on a macro or its keep-out moves sideways to the nearest free place.
-proc spare_sites {pitch halo} {
+# falls on a macro or its keep-out moves sideways to the nearest free place,
+# far enough that the whole cluster (span wide, laid out eastwards) stays on
+# that side. A cluster split across a macro pair ties its gates over the pair
+# on M6, which is all that can cross a macro there.
+proc spare_sites {pitch halo span} {
   set core [[block] getCoreArea]
   set x0 [microns [$core xMin]]
   set y0 [microns [$core yMin]]
@@ -18,6 +21,33 @@ proc spare_sites {pitch halo} {
         [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
     }
   }
+
+  # Keep-outs that touch are joined, so that a point never moves from one
+  # macro of a pair onto the other
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set merged {}
+    foreach box $boxes {
+      lassign $box left bottom right top
+      set rest {}
+      foreach other $merged {
+        lassign $other other_left other_bottom other_right other_top
+        if {$left <= $other_right && $other_left <= $right && $bottom <= $other_top && $other_bottom <= $top} {
+          set left [expr {min($left, $other_left)}]
+          set bottom [expr {min($bottom, $other_bottom)}]
+          set right [expr {max($right, $other_right)}]
+          set top [expr {max($top, $other_top)}]
+          set joined 1
+        } else {
+          lappend rest $other
+        }
+      }
+      set merged [concat $rest [list [list $left $bottom $right $top]]]
+    }
+    set boxes $merged
+  }
+
   set sites {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -26,10 +56,18 @@ proc spare_sites {pitch halo} {
       foreach box $boxes {
         lassign $box left bottom right top
         if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-          set x [expr {$x - $left < $right - $x ? $left - 1.0 : $right + 1.0}]
+          set west_x [expr {$left - 1.0 - $span}]
+          set east_x [expr {$right + 1.0}]
+          if {$west_x < $x0 + 1.0} {
+            set x $east_x
+          } elseif {$east_x > $x0 + $width - 1.0 - $span} {
+            set x $west_x
+          } else {
+            set x [expr {$x - $left < $right - $x ? $west_x : $east_x}]
+          }
         }
       }
-      set x [expr {min(max($x, $x0 + 1.0), $x0 + $width - 3.0)}]
+      set x [expr {min(max($x, $x0 + 1.0), $x0 + $width - 1.0 - $span)}]
       lappend sites [list $x $y]
     }
   }
