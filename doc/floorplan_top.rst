@@ -19,26 +19,26 @@ slice's size from its LEF and works out the rest:
 
    * - Quantity
      - Rule
-     - With the 99.9 x 105.03 um slice
+     - With the 110.268 x 116.64 um slice
    * - Channel between slices
      - at least 8 um, at most 12 um
      - 8.1 um
    * - Column step
      - slice width plus channel, rounded up to 0.432 um
-     - 108.0 um
+     - 118.368 um
    * - Spine height
      - 278 rows of 0.27 um
      - 75.06 um
    * - Die width
-     - three column steps plus one slice
-     - 423.9 um
+     - three column steps, one slice and 0.864 um at each end
+     - 467.1 um
    * - Die height
      - two slices plus the spine
-     - 285.12 um
+     - 308.34 um
 
 The column step is a multiple of 0.432 um, the common pitch of the sites (54 nm)
 and of M3 and M5 (36 and 48 nm), so the slices' pins on M3 and M5 fall on the
-top's tracks in every column. The aspect ratio is 1.49:1. The slices touch the
+top's tracks in every column. The aspect ratio is 1.51:1. The slices touch the
 north and south die edges, and the channels between them hold no rows, so they
 carry only the supply straps. The core stops 0.864 um (two steps of 0.432 um)
 short of the west and east die edges, and the slices move in with it. The rails

@@ -349,23 +349,27 @@ The first synthesis of the slice at SS, with every register kept, gave these cou
      - 23,835
      - 8
 
-Each light adds about 5,000 cells, so 5 lights would give about 28,900, nearer the planned
-30,000 than 4 lights. The RTL does not build 5 lights, because the two-beat declaration of a
-quad that they need is not written, and ``LIGHTS`` stays at the planned 4. The top's own logic
-is 16,526 cells at the first synthesis and hardly depends on ``LIGHTS``, against a planned
-37,000, because its largest parts are the texture stages (1,026 flops) and the packer. The
-planned sizes are corrected to the measured ones: about 24,000 cells a slice and 16,500 at the
-top, 208,000 at synthesis for the block.
+Each light adds about 5,000 cells, so 5 lights, at about 28,900 by that slope, come nearest
+the planned 30,000, and ``LIGHTS`` is 5. Five lights need the two-beat declaration of a quad
+("Pairing with five lights"). The slice then synthesizes to 28,892 cells with 5,932 registers
+(commit 63e934b, the flow's synthesis at SS, in which four lights give 23,779). The top's own
+logic is 18,707 cells with 5,359 registers at five lights (16,526 at four in the first
+synthesis), against a planned 37,000. It grows little with ``LIGHTS``, because its largest
+parts are the texture stages (1,026 flops) and the packer, whose return queues now hold
+2 x ``LIGHTS`` beats. The planned sizes are corrected to the measured ones: about 29,000 cells
+a slice and 18,700 at the top, 250,000 at synthesis for the block.
 
 Outline
 -------
 
-The slice's outline comes from its routed cell area at 62% utilization. Cells, taps and the
-tree take 4,193 um2 and the eight macros 2,247 um2, so the core needs (4,193 + 2,247) / 0.62 =
-10,387 um2. With four macro columns of 8.36 um and two valleys for the lanes' logic this gives
-a core of 99.792 x 104.49 um and a die of 99.9 x 105.03 um (Slice floorplan, "Outline").
-The top then takes four slices and three 8.1 um channels across, 423.9 um, and two slice rows
-with a 75 um spine between them, 285.12 um, so 1.49:1 (Top-level floorplan).
+The slice's outline comes from its routed cell area at 62% utilization. At five lights cells,
+taps and the tree are estimated at 5,078 um2 from the synthesized area and the ten macros take
+2,809 um2, so the core needs (5,078 + 2,809) / 0.62 = 12,722 um2. With five macro columns of
+8.36 um, two pairs back to back and a last column at the east edge, this gives a core of
+110.16 x 116.10 um and a die of 110.268 x 116.64 um (Slice floorplan, "Outline"). The routed
+slice fills 61.8% of it. The top then takes four slices, three 8.1 um channels and 0.864 um at
+either end, 467.1 um, and two slice rows with a 75.06 um spine between them, 308.34 um, so
+1.51:1 (Top-level floorplan).
 
 RTL freeze
 ----------
@@ -381,7 +385,8 @@ to ``rtl/`` needs a reason from a report, a review case or a failing test, and i
    * - ``LIGHTS`` = 5, with the two-beat declaration of a quad in the decoder and the slice,
        and every width and count that assumed at most four lights
      - The first synthesis counts in "Size and the number of lights", which put 5 lights
-       nearest the planned size
+       nearest the planned size (63e934b)
    * - The packer's ``tile_done`` registered before the decoder
      - The path from ``flush_ready`` to the decoder's ready register missed by 45.1 ps at SS
-       in the top's placed timing (top-place-1)
+       in the top's placed timing (top-place-1) and by 6.7 ps in sign-off (top-route-2)
+       (63e934b)

@@ -112,9 +112,12 @@ repair_timing -setup
 # Every input that switches must meet a buffer first. Repair buffers some of them,
 # and each input that still drives logic gets one here. A buffer on every input
 # left the result ports 6 ps short after routing. Later repairs must keep them, since
-# setup repair of the clock tree stage took out the one on cfg_rst_n.
+# setup repair of the clock tree stage took out the one on cfg_rst_n. They are
+# BUFx4f, because repair can no longer size them, and tex_in_valid reaches the
+# west texture stage's clock gate, which the tree clocks 200 ps early, with few
+# picoseconds to spare.
 set port_buffers 0
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 foreach port [[block] getBTerms] {
   if {[$port getIoType] ne "INPUT"} continue
   set net [$port getNet]

@@ -10,7 +10,12 @@ set_propagated_clock [all_clocks]
 # Global routing and repair
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+# Slew is repaired again on the global routes, because sign-off found scan enable
+# branches to the packer over the limit (345 ps against 320) after routing. Setup
+# is repaired with 10 ps in hand, since sign-off read a clock gate's enable port
+# path 4.6 ps worse than the flow.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 # Hold is repaired with 20 ps in hand, because extraction reads the scan inputs'
 # paths into the slices up to 14 ps shorter than the global routes.
 repair_timing -hold -hold_margin 20
