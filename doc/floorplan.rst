@@ -1,8 +1,8 @@
 Slice floorplan
 ===============
 
-The slice, ``hac_slice``, is a hardened block of 110.268 x 116.64 um at five
-lights (core 110.16 x 116.10 um, with one site column and one row of margin on
+The slice, ``hac_slice``, is a hardened block of 110.268 x 117.18 um at five
+lights (core 110.16 x 116.64 um, with one site column and one row of margin on
 each side). Its ten register files stand in five columns against the south edge,
 one column a lane, and all of its pins are on the north edge, which faces the
 spine in the top's south row. The top places the north-row copies MX, so their
@@ -52,7 +52,11 @@ the east edge meets the tracks as at four lights, and chose a core of 110.16 x
 115.56 um (12,730 um2). It routed at 62.1% (slice5-route-1), because the routed
 cells took 5,096 um2, 0.4% over the estimate, and the placement check allows
 62.0%. The core then got two more rows, (5,096 + 2,809) / 0.62 = 12,750 um2 at
-least, which gives the present 110.16 x 116.10 um (12,790 um2):
+least, which gave 110.16 x 116.10 um (12,790 um2). On the RTL of five lights
+(slice5-route-3, commit ae8332a and later) the spare cells came to 1.96% of the
+routed cells, under the 2% that they must reach, and a placement aiming at 2.1%
+took the slice to 62.1%. Two more rows give the present 110.16 x 116.64 um
+(12,849 um2):
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +81,14 @@ least, which gives the present 110.16 x 116.10 um (12,790 um2):
      - slice5-route-2
      - 5,118
      - 62.0% of 12,790 um2
+   * - Routed, RTL of five lights, spares at 2.1%
+     - slice5-route-4
+     - 5,140
+     - 61.9% of 12,849 um2
 
 With this slice the top's rule for its outline gives a column step of 118.368
-um, a die of 465.4 x 308.3 um and an aspect ratio of 1.51:1. A change of the RTL
+um, a die of 467.1 x 309.42 um (with 0.864 um at either end) and an aspect ratio
+of 1.51:1. A change of the RTL
 that adds cells, or a repair that grows the slice by more than these runs did,
 takes it over 62%, and the outline must then be derived again.
 

@@ -19,7 +19,7 @@ slice's size from its LEF and works out the rest:
 
    * - Quantity
      - Rule
-     - With the 110.268 x 116.64 um slice
+     - With the 110.268 x 117.18 um slice
    * - Channel between slices
      - at least 8 um, at most 12 um
      - 8.1 um
@@ -34,7 +34,7 @@ slice's size from its LEF and works out the rest:
      - 467.1 um
    * - Die height
      - two slices plus the spine
-     - 308.34 um
+     - 309.42 um
 
 The column step is a multiple of 0.432 um, the common pitch of the sites (54 nm)
 and of M3 and M5 (36 and 48 nm), so the slices' pins on M3 and M5 fall on the

@@ -366,9 +366,9 @@ The slice's outline comes from its routed cell area at 62% utilization. At five 
 taps and the tree are estimated at 5,078 um2 from the synthesized area and the ten macros take
 2,809 um2, so the core needs (5,078 + 2,809) / 0.62 = 12,722 um2. With five macro columns of
 8.36 um, two pairs back to back and a last column at the east edge, this gives a core of
-110.16 x 116.10 um and a die of 110.268 x 116.64 um (Slice floorplan, "Outline"). The routed
-slice fills 61.8% of it. The top then takes four slices, three 8.1 um channels and 0.864 um at
-either end, 467.1 um, and two slice rows with a 75.06 um spine between them, 308.34 um, so
+110.16 x 116.64 um and a die of 110.268 x 117.18 um (Slice floorplan, "Outline"), two rows
+more than the estimate, which the spare cells need. The routed slice fills 61.9% of it. The top then takes four slices, three 8.1 um channels and 0.864 um at
+either end, 467.1 um, and two slice rows with a 75.06 um spine between them, 309.42 um, so
 1.51:1 (Top-level floorplan).
 
 RTL freeze

@@ -10,7 +10,7 @@ foreach library [lsort [glob [file join $flow_dir lib *.tcl]]] {
 # with the east edge meets the tracks the same way at every lane count.
 set outlines {
   4 {99.792 104.490}
-  5 {110.160 116.100}
+  5 {110.160 116.640}
 }
 
 # A margin of one site column and one row between die and core keeps the
@@ -52,7 +52,9 @@ set clock_layers M4-M6
 set scan_strip 10.0
 set scan_avoid {*stage1*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
-set spare_share 0.02
+# Spares are counted against the placed cells, and the clock tree and hold repair
+# add some more, which left 1.96% at five lights, so placement aims at 2.1%
+set spare_share 0.021
 set spare_pitch 20.0
 set spare_gates {NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AO22x1_ASAP7_75t_R
   AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx2_ASAP7_75t_R}

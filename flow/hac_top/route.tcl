@@ -16,9 +16,11 @@ estimate_parasitics -global_routing
 # path 4.6 ps worse than the flow.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-# Hold is repaired with 20 ps in hand, because extraction reads the scan inputs'
-# paths into the slices up to 14 ps shorter than the global routes.
-repair_timing -hold -hold_margin 20
+# Hold is repaired with 30 ps in hand, because extraction reads the scan inputs'
+# paths into the slices up to 14 ps shorter than the global routes, and flat timing
+# counts the raster inputs from a mean arrival that the slices' registers pull
+# 36 ps earlier (-2.7 ps at FF with 20 ps in hand).
+repair_timing -hold -hold_margin 30
 detailed_placement
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
