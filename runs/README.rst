@@ -6,7 +6,8 @@ slice-route-1 to slice-route-4 share one, as do slice-route-5 to slice-route-7,
 top-cts-1 and top-route-1, top-route-2 and top-route-3 (``top-route-2.rst``),
 and slice-final-1 to slice-signoff-2 (``slice-signoff-1.rst``). The slice5 runs
 are of the slice at five lights on the RTL of four with ``LIGHTS`` set to 5, and
-slice5-route-1 and slice5-route-2 share ``slice5-route-1.rst``. The top's area
+slice5-route-1 and slice5-route-2 share ``slice5-route-1.rst``, and slice5-route-3, slice5-route-4 and
+top5-route-1 to top5-route-3 share ``layout5-1.rst``. The top's area
 is that of its die, with the
 slices counted in the utilization.
 Timing is at SS in the functional mode, with ideal clocks at placement and
@@ -240,3 +241,53 @@ run. Runs that stopped before extraction were not timed.
      - 1 edge by one track
      - 0
      - 12,790, 62.0%
+   * - slice5-route-3
+     - 2026-12-23
+     - ae8332a
+     - route
+     - 12.7
+     - 0
+     - 10.3
+     - 1 edge over its adjusted capacity by 1 track
+     - 0
+     - 12,790, 61.8%
+   * - top5-route-1
+     - 2026-12-23
+     - 63e934b and work tree
+     - route
+     - 0.3
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 144,026, 74.9%
+   * - top5-route-2
+     - 2026-12-23
+     - ae8332a
+     - route
+     - 20.5
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 144,026, 75.0%
+   * - slice5-route-4
+     - 2026-12-23
+     - 41b2267
+     - route
+     - 20.4
+     - 0
+     - 9.0
+     - 1 edge over its adjusted capacity by 1 track
+     - 0
+     - 12,849, 61.9%
+   * - top5-route-3
+     - 2026-12-23
+     - 41b2267
+     - route
+     - 6.6
+     - 0
+     - 20.2
+     - 0
+     - 0
+     - 144,530, 75.4%
