@@ -52,7 +52,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 41,
+    "seconds": 28,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",

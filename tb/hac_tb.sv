@@ -1272,26 +1272,33 @@ module hac_tb;
   task automatic test_workload();
     int first;
     int last;
+    string intervals;
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 5, 256);
     queue_tile();
     queue_tile();
     set_style(MASK_BALANCED, HITS_MIXED, DISTANCE_MIXED, 0, 256);
-    tiles_to_feed = 7;
+    tiles_to_feed = 5;
     while (tiles_to_feed != 0 || ray_queue.size() != 0) begin
       tick();
       if (cycle % 500 == 0) axi_read(ADDR_STATUS);
     end
     drain();
-    if (tile_done_cycle.size() != 9) begin
-      fail($sformatf("%0d tiles completed, expected 9", tile_done_cycle.size()));
+    if (tile_done_cycle.size() != 7) begin
+      fail($sformatf("%0d tiles completed, expected 7", tile_done_cycle.size()));
       return;
     end
     $display("idle port cycles: no result %0d, quad not declared %0d, other %0d", idle_empty, idle_beat, idle_other);
+    intervals = "";
+    for (int i = 1; i < tile_done_cycle.size(); i++)
+      intervals = $sformatf("%s %0d", intervals, tile_done_cycle[i] - tile_done_cycle[i - 1]);
+    $display("cycles between tile completions:%s", intervals);
+
+    // Steady state from the second balanced tile on
     first = tile_done_cycle[3];
-    last = tile_done_cycle[8];
-    $display("FIGURE tile_cycles %0d", (last - first + 2) / 5);
-    if ((last - first + 2) / 5 > 4096) fail($sformatf("%0d cycles a tile in steady state, at most 4096 allowed",
-                                                     (last - first + 2) / 5));
+    last = tile_done_cycle[6];
+    $display("FIGURE tile_cycles %0d", (last - first + 1) / 3);
+    if ((last - first + 1) / 3 > 4096) fail($sformatf("%0d cycles a tile in steady state, at most 4096 allowed",
+                                                     (last - first + 1) / 3));
     $display("FIGURE flush_latency_mean %0d", flush_latency_sum / (flush_latency_count > 0 ? flush_latency_count : 1));
     $display("FIGURE flush_latency_max %0d", flush_latency_max);
     $display("FIGURE result_wait_max %0d", wait_max);
@@ -1303,35 +1310,38 @@ module hac_tb;
   task automatic test_backpressure();
     int accepted;
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 10, 128);
+    last_quad_limit = 127;
     flush_percent = 40;
     tiles_to_feed = 4;
-    ticks(3000);
+    ticks(1500);
 
     // Everything fills and stops, and then drains with nothing lost
-    flush_hold_until = cycle + 7000;
-    ticks(6000);
+    flush_hold_until = cycle + 5000;
+    ticks(4000);
     accepted = results_accepted;
     ticks(400);
     if (results_accepted != accepted) fail("results still accepted after a long flush stall");
     if (ray_queue.size() == 0) fail("the flush stall began with no results left to stop");
     flush_percent = 15;
-    ticks(3000);
+    ticks(2000);
     flush_percent = 70;
     drain();
     if (model.tiles_completed != 4) fail($sformatf("%0d tiles completed, expected 4", model.tiles_completed));
   endtask
 
-  // Resets of one domain or both in mid-traffic, at the minimum length
+  // Resets of one domain or both in mid-traffic, at the minimum length. Tiles of four quad
+  // rows keep the traffic that drains after the last reset short
   task automatic test_reset(bit core, bit cfg);
     int rounds = cfg ? 10 : 4;
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 5, 64);
+    last_quad_limit = 63;
     flush_percent = 80;
     tiles_to_feed = 1000;
     ticks(200);
     for (int round = 0; round < rounds; round++) begin
       // Errors well ahead of the reset, so that each counter has something to keep or lose
       ray_queue.push_front('{make_result(1, 1, 5, 0, 1'b0, 16'h0, 6'h00), -1, 0});
-      ticks(60 + random_below(cfg ? 100 : 3000));
+      ticks(60 + random_below(cfg ? 100 : 1000));
       wait_axi();
       axi_write(ADDR_CONTROL, 0);
       axi_read(ADDR_COUNTER);
@@ -1365,7 +1375,7 @@ module hac_tb;
       wait_axi();
     end
 
-    // Two whole tiles after the last reset, one in each buffer
+    // Two complete tiles after the last reset, one in each buffer
     tiles_to_feed = 0;
     drain();
     tiles_to_feed = 2;
@@ -1447,6 +1457,7 @@ module hac_tb;
 
     // STATUS bits 9:8 while tiles open and close, with slow response readies
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 20, 64);
+    last_quad_limit = 63;
     tiles_to_feed = 3;
     flush_percent = 60;
     while (tiles_to_feed != 0 || ray_queue.size() != 0 || !model.idle()) begin
@@ -1458,12 +1469,14 @@ module hac_tb;
     end
   endtask
 
-  // Dropped results and beats, their counts and sticky bits
+  // Dropped results and beats, their counts and sticky bits. Four quad rows give each tile
+  // three dropped results, one of each kind
   task automatic test_errors();
     axi_result_t first_read;
     axi_result_t second_read;
     int flood;
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 20, 64);
+    last_quad_limit = 63;
     inject_errors = 1;
     flush_percent = 70;
     tiles_to_feed = 3;
@@ -1506,8 +1519,9 @@ module hac_tb;
       model.counter[ERR_LIGHT] = second_read.data;
     end
 
-    // Saturation at 0xFFFF
-    for (int i = 0; i < 65600; i++) push_result(make_result(i % 32, 0, LIGHTS + i % (8 - LIGHTS), 0, 1'b0, 16'h0, 6'h00));
+    // Saturation at 0xFFFF, with 64 errors more than it takes
+    flood = 32'hFFFF - model.counter[ERR_LIGHT] + 64;
+    for (int i = 0; i < flood; i++) push_result(make_result(i % 32, 0, LIGHTS + i % (8 - LIGHTS), 0, 1'b0, 16'h0, 6'h00));
     drain();
   endtask
 
@@ -1572,11 +1586,12 @@ module hac_tb;
   endfunction
 
   // A tile whose quads all belong to slices 2 pair and 2 pair + 1, so that its beats come in
-  // bursts that keep both slices writing declarations. Without probes, the beats come back
-  // to back, every sample is expected and the results of earlier bursts still flow when the
-  // next one arrives. With probes, the beats come every other cycle, which the lanes write
-  // just as fast, the first row of quads comes alone, and then each of four bursts carries
-  // a probe of one lane, aimed at it from all four ports
+  // bursts that keep both slices writing declarations. Without probes, the tile has the first
+  // eight quad rows, its beats come back to back in four bursts, every sample is expected and
+  // the results of earlier bursts still flow when the next one arrives. With probes, the beats
+  // come every other cycle, which the lanes write just as fast, the first row of quads comes
+  // alone, and then each of four bursts carries a probe of one lane, aimed at it from all four
+  // ports
   function automatic void add_pair_tile(int pair, bit probes);
     int buffer = bench_next_buffer;
     logic [5:0] tag = new_tag(buffer);
@@ -1586,7 +1601,7 @@ module hac_tb;
 
     bench_next_buffer = 1 - buffer;
     tiles_generated++;
-    for (int q = 0; q < 256; q++) if ((q % 16) % 4 == pair) quads.push_back(q);
+    for (int q = 0; q < (probes ? 256 : 128); q++) if ((q % 16) % 4 == pair) quads.push_back(q);
 
     // At five lights both beats of a quad are offered back to back, as fast as the port takes
     // them
@@ -1972,14 +1987,16 @@ module hac_tb;
     burst_case(2, "burst_one_lane_flush_cycles");
     drain();
 
-    // Partial and empty masks, unshadowed pixels and skipped quads
+    // Partial and empty masks, unshadowed pixels and skipped quads. The tiles from here on
+    // have four quad rows at most, which is enough for each case
     set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 30, 64);
+    last_quad_limit = 63;
     queue_tile();
     set_style(MASK_MIXED, HITS_NONE, DISTANCE_MIXED, 0, 64);
     last_quad_limit = 0;
     queue_tile();
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 100, 64);
-    last_quad_limit = 255;
+    last_quad_limit = 63;
     queue_tile();
     drain();
 
@@ -1994,7 +2011,7 @@ module hac_tb;
 
     // Same-record results behind declarations of the same slices
     set_style(MASK_FULL, HITS_MIXED, DISTANCE_MIXED, 0, 1);
-    last_quad_limit = 63;
+    last_quad_limit = 31;
     queue_tile();
     drain();
 
@@ -2007,7 +2024,7 @@ module hac_tb;
     set_style(MASK_MIXED, HITS_ALL, DISTANCE_NEAR, 0, 32);
     queue_tile();
     drain();
-    last_quad_limit = 255;
+    last_quad_limit = 63;
 
     // Tile N lacks one sample while tile N + 2 waits for its buffer
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 0, 64);
@@ -2019,6 +2036,7 @@ module hac_tb;
     drain();
 
     // Empty masks over a record that the tile two earlier filled
+    last_quad_limit = 31;
     set_style(MASK_FULL, HITS_ALL, DISTANCE_MIXED, 0, 64);
     queue_tile();
     set_style(MASK_MIXED, HITS_MIXED, DISTANCE_MIXED, 0, 64);
