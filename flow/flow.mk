@@ -123,11 +123,13 @@ $$($(1)_DIR)/final.odb: $$($(1)_DIR)/final.sum
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/final.odb
 
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def flow/lib/stream_gds.py
-	$$(call stream_gds,$$<,$$@,,)
+# Both follow the database, which the DEF is written with, because the DEF's rule has
+# no recipe and a new database left an old GDS in place
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.odb flow/lib/stream_gds.py
+	$$(call stream_gds,$$($(1)_DIR)/final.def,$$@,,)
 
-$$($(1)_DIR)/images/$(1).png: $$($(1)_DIR)/final.def flow/layout_image.tcl
-	$$(call layout_image,$$<,$$@,)
+$$($(1)_DIR)/images/$(1).png: $$($(1)_DIR)/final.odb flow/layout_image.tcl
+	$$(call layout_image,$$($(1)_DIR)/final.def,$$@,)
 
 $$($(1)_DIR)/final.check: $$($(1)_DIR)/final.def scripts/check_placement.tcl flow/$(1)/targets.tcl \
   flow/$(1)/setup.tcl
