@@ -67,7 +67,7 @@ python3 tools/drop_ports.py $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--port $(
   echo "verilog_design2_top: $(1)"; \
   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIB_FILES) $(addprefix in/libraries/,$(notdir $(6)))))]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
   echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_CLOCKS)))]"; \
   echo "constants: {$(EQUIVALENCE_CONSTANTS)}"; \
