@@ -265,12 +265,23 @@ module hac_tb;
     int         slice;
     int         light;
     logic [5:0] tag;
+    int         window;
+    int         least;
+    int         most;
   } probe_t;
 
   // A lane that cannot merge holds eight results in its queue and one each in E1 and E2,
   // and each of the four port buffers then holds two more
   localparam int PROBE_RESULTS = 18;
   localparam int PROBE_WINDOW = 20;
+
+  // A lane with all eight credits is sent eight results in two cycles, and the four port
+  // buffers then hold eight more. No credit can come back within the window
+  localparam int CREDIT_RESULTS = 16;
+  localparam int CREDIT_WINDOW = 6;
+
+  // Cycles between the batches of a paced tile, each with one result for every slice
+  localparam int PACED_GAP = 17;
 
   probe_t probe_queue [$];
   int     probe_open_cycle;
@@ -951,7 +962,7 @@ module hac_tb;
             && res_data[p][RES_LIGHT +: 3] == 3'(probe_queue[0].light)
             && res_data[p][RES_TAG +: 6] == probe_queue[0].tag) begin
           if (probe_open_cycle < 0) probe_open_cycle = cycle;
-          if (cycle < probe_open_cycle + PROBE_WINDOW) probe_taken++;
+          if (cycle < probe_open_cycle + probe_queue[0].window) probe_taken++;
         end
         if (model.waiting[0].size() + model.waiting[1].size() > before_waiting) begin
           port_blocked[p] = 1;
@@ -1035,15 +1046,11 @@ module hac_tb;
     else flush_ready = chance(flush_percent);
 
     // A probe closes once its window has passed
-    // At five lights a quad takes about three cycles at the decoder, which leaves the lane
-    // one free write cycle in three, so its merges let a few more results in. There the
-    // probe only bounds the count, which still catches a lane that takes fewer.
-    if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + PROBE_WINDOW) begin
-      if (LIGHTS <= 4 ? probe_taken != PROBE_RESULTS
-                      : probe_taken < PROBE_RESULTS || probe_taken > PROBE_RESULTS + PROBE_WINDOW / 2)
-        fail($sformatf("ports took %0d results for slice %0d light %0d while the slice wrote declarations, expected %0d%s",
-                       probe_taken, probe_queue[0].slice, probe_queue[0].light, PROBE_RESULTS,
-                       LIGHTS <= 4 ? "" : " or up to half the window more"));
+    if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + probe_queue[0].window) begin
+      if (probe_taken < probe_queue[0].least || probe_taken > probe_queue[0].most)
+        fail($sformatf("ports took %0d results for slice %0d light %0d in %0d cycles, expected %0d to %0d",
+                       probe_taken, probe_queue[0].slice, probe_queue[0].light, probe_queue[0].window,
+                       probe_queue[0].least, probe_queue[0].most));
       probe_queue.pop_front();
       probe_open_cycle = -1;
       probe_taken = 0;
@@ -1629,7 +1636,11 @@ module hac_tb;
           ray_queue.push_back(item);
         end
       end
-      probe_queue.push_back('{slice, light, tag});
+      // At five lights a quad takes about three cycles at the decoder, which leaves the lane
+      // one free write cycle in three, so its merges let a few more results in. There the
+      // probe only bounds the count, which still catches a lane that takes fewer.
+      probe_queue.push_back('{slice, light, tag, PROBE_WINDOW, PROBE_RESULTS,
+                              (LIGHTS <= 4) ? PROBE_RESULTS : PROBE_RESULTS + PROBE_WINDOW / 2});
     end
 
     // The rest a pixel and light at a time, so that all four ports feed one lane
@@ -1705,6 +1716,71 @@ module hac_tb;
     ray_queue[ray_queue.size() - front.size() - items.size()].gap = delay;
   endfunction
 
+  // One quad row whose results come a lane at a time, sixteen for each lane from all four
+  // ports at once, each batch a probe of that lane's credits
+  function automatic void add_credit_tile();
+    int buffer = bench_next_buffer;
+    logic [5:0] tag = new_tag(buffer);
+    int last_beat;
+
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+    for (int q = 0; q < 16; q++) begin
+      logic [7:0] masks [4][MASK_LIGHTS];
+      foreach (masks[p, l]) masks[p][l] = (p < 2 && q < 8) ? 8'hFF : 8'h00;
+      last_beat = push_quad(q, tag, q == 15, masks, 0);
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LIGHTS; l++) begin
+        for (int k = 0; k < CREDIT_RESULTS; k++) begin
+          ray_item_t item;
+          item.data = make_result(s + 8 * (k / 8), 0, l, k % 8, chance(50), random_distance(), tag);
+          item.beat = last_beat;
+          item.gap = (k == 0) ? 20 : 0;
+          ray_queue.push_back(item);
+        end
+        probe_queue.push_back('{s, l, tag, CREDIT_WINDOW, CREDIT_RESULTS, CREDIT_RESULTS});
+      end
+    end
+  endfunction
+
+  // A tile whose pixels each expect one sample, a hit, of one light that rotates over the
+  // pixels and with the buffer. The results wait for the whole tile and then come in release
+  // order, eight at a time with one for each slice, far enough apart that every release
+  // pointer waits at its word while the other lights of the pixel are already done
+  function automatic void add_paced_tile();
+    int buffer = bench_next_buffer;
+    logic [5:0] tag = new_tag(buffer);
+    int last_beat;
+    int sample [1024];
+
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+    for (int q = 0; q < 256; q++) begin
+      logic [7:0] masks [4][MASK_LIGHTS];
+      foreach (masks[p, l]) masks[p][l] = '0;
+      for (int p = 0; p < 4; p++) begin
+        int x = 2 * (q % 16) + p % 2;
+        int y = 2 * (q / 16) + p / 2;
+        sample[32 * y + x] = random_below(8);
+        masks[p][(x + 2 * y + 2 * buffer) % LIGHTS][sample[32 * y + x]] = 1'b1;
+      end
+      last_beat = push_quad(q, tag, q == 255, masks, 0);
+    end
+
+    for (int pixel = 0; pixel < 1024; pixel++) begin
+      int x = pixel % 32;
+      int y = pixel / 32;
+      ray_item_t item;
+      item.data = make_result(x, y, (x + 2 * y + 2 * buffer) % LIGHTS, sample[pixel], 1'b1,
+                              random_distance(), tag);
+      item.beat = last_beat;
+      item.gap = (x % 8 == 0) ? PACED_GAP : 0;
+      ray_queue.push_back(item);
+    end
+  endfunction
+
   task automatic test_stress();
     // Declaration bursts into each pair of slices, with lane probes
     for (int pair = 3; pair >= 0; pair--) begin
@@ -1728,6 +1804,17 @@ module hac_tb;
     flush_period = 3;
     drain();
     flush_period = 0;
+
+    // The credits of every lane
+    add_credit_tile();
+    drain();
+    if (probes_checked != 16 + SLICES * LIGHTS)
+      fail($sformatf("%0d lane probes checked, expected %0d", probes_checked, 16 + SLICES * LIGHTS));
+
+    // No release ahead of the last light of a pixel, one tile in each buffer
+    add_paced_tile();
+    add_paced_tile();
+    drain();
   endtask
 
   // Results of every expected sample of a quad, launched once beat number beat is taken. One
