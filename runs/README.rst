@@ -7,7 +7,8 @@ top-cts-1 and top-route-1, top-route-2 and top-route-3 (``top-route-2.rst``),
 and slice-final-1 to slice-signoff-2 (``slice-signoff-1.rst``). The slice5 runs
 are of the slice at five lights on the RTL of four with ``LIGHTS`` set to 5, and
 slice5-route-1 and slice5-route-2 share ``slice5-route-1.rst``, and slice5-route-3, slice5-route-4 and
-top5-route-1 to top5-route-3 share ``layout5-1.rst``. The top's area
+top5-route-1 to top5-route-3 share ``layout5-1.rst``, and the five-light sign-off
+runs share ``signoff5-1.rst``. The top's area
 is that of its die, with the
 slices counted in the utilization.
 Timing is at SS in the functional mode, with ideal clocks at placement and
@@ -288,6 +289,36 @@ run. Runs that stopped before extraction were not timed.
      - 6.6
      - 0
      - 20.2
+     - 0
+     - 0
+     - 144,530, 75.4%
+   * - slice5-signoff-1
+     - 2026-12-23
+     - 0adefd5
+     - sign-off
+     - 27.1
+     - 0
+     - 8.8
+     - 1 edge over its adjusted capacity by 1 track
+     - 0
+     - 12,849, 61.9%
+   * - slice5-signoff-2
+     - 2026-12-23
+     - 40f30a0
+     - sign-off
+     - 27.1
+     - 0
+     - 8.8
+     - 1 edge over its adjusted capacity by 1 track
+     - 0
+     - 12,849, 61.9%
+   * - top5-signoff-1
+     - 2026-12-23
+     - 1172cd9
+     - sign-off
+     - 14.1
+     - 0
+     - 20.0
      - 0
      - 0
      - 144,530, 75.4%

@@ -18,3 +18,23 @@ hac_slice,setup_slack_ns,0.027067
 hac_slice,synth_cells,28882
 hac_slice,timed_endpoints,25426
 hac_slice,wire_length_um,253574
+hac_top,bench_burst_one_lane_flush_cycles,90
+hac_top,bench_burst_one_record_flush_cycles,30
+hac_top,bench_flush_latency_max,716
+hac_top,bench_flush_latency_mean,96
+hac_top,bench_result_wait_max,1
+hac_top,bench_single_result_flush_cycles,24
+hac_top,bench_tile_cycles,4096
+hac_top,cell_area_um2,5166.39
+hac_top,core_area_um2,32920.4
+hac_top,die_area_um2,144530
+hac_top,excepted_endpoints,8
+hac_top,exceptions,3
+hac_top,hold_slack_ns,0.020016
+hac_top,max_delays_ns,0.4
+hac_top,period_ns,0.833
+hac_top,power_mw,21.8291
+hac_top,setup_slack_ns,0.014061
+hac_top,synth_cells,18702
+hac_top,timed_endpoints,28194
+hac_top,wire_length_um,648579
