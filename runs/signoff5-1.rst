@@ -108,7 +108,7 @@ passed. The top's next whole run decides it.
 
 The two stress-run cases of 25285a5 were being written in the work tree while both runs
 went on, so the bench that their function checks built is not exactly that of any commit.
-The committed bench of 25285a5 has passed the bench and coverage checks of CI's function
-target on a clean clone, but no whole run. The slice's DRC and the top's, as the command runs
+The committed bench of 25285a5 has passed CI's function checks on a clean clone (bench,
+coverage, and mutants with 28 of 30 and 18 of 20 caught), but no whole run. The slice's DRC and the top's, as the command runs
 them, cover a sample of windows, and the top's drop counts each slice's power only as its
 view states it.
