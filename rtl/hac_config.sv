@@ -133,8 +133,12 @@ module hac_config
   logic [5:0] status_clear;
   logic [5:0] counter_clear;
 
+  // The STATUS write strobe is kept by name for a later revision's bit 6
+  (* keep *) logic status_write;
+
   assign write_low_byte = write_fire & axi_wstrb[0];
-  assign status_clear = (write_low_byte & (write_word == ADDR_STATUS)) ? axi_wdata[5:0] : 6'd0;
+  assign status_write = write_low_byte & (write_word == ADDR_STATUS);
+  assign status_clear = status_write ? axi_wdata[5:0] : 6'd0;
 
   for (genvar k = 0; k < 6; k++) begin : g_counter
     logic [8:0]  fresh;

@@ -129,15 +129,23 @@ module hac_merge_lane
   assign duplicate = (e2_sample & e2_received) != '0;
   assign e2_drop = e2_valid && (tag_stale || !e2_declared || unexpected || duplicate);
 
-  // Write-port grant: declarations first. The three nets are kept by name so
-  // that a metal-only change can give E2 the port first while entry 2 of the
-  // ingress queue is valid.
+  // Write-port grant: declarations first. merge_first reads a tie cell, so
+  // that a metal-only change can give E2 the port first, while entry 2 of the
+  // ingress queue is valid, by moving that one net. It also keeps decl_grant
+  // a net of its own: equal to decl_request, synthesis would fold the grant
+  // into the declaration queue's request and leave nothing to rewire.
+  logic merge_first;
+
+  hac_tie_low u_merge_first (
+    .low (merge_first)
+  );
+
   (* keep *) logic merge_request;
   (* keep *) logic merge_grant;
 
   assign merge_request = e2_valid && !tag_stale && e2_declared && !unexpected && !duplicate;
-  assign decl_grant = decl_request;
-  assign merge_grant = merge_request && !decl_request;
+  assign decl_grant = decl_request && !(merge_request && merge_first);
+  assign merge_grant = merge_request && (!decl_request || merge_first);
 
   // Holds
   logic e2_advance;

@@ -1,4 +1,4 @@
-// Tie-low cell that stays in the netlist, for a reserved bit that a later revision may wire up
+// Tie-low cell that stays in the netlist, for an input that a later revision may wire up
 module hac_tie_low (
   output logic low
 );

@@ -21,6 +21,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Synthesis buffers are rebuilt by location in placement, and each tied
 # input (the macros' write masks) gets a tie cell of its own.
 remove_buffers
+
+# The write-port provision ties stay one net each, as synthesized, so that
+# the metal-only revision has a single net a lane to move
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "*u_merge_first.u_cell" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_tie_fanout -separation 0.5
 
 # Macro columns

@@ -5,6 +5,15 @@ source [file join [file dirname [info script]] setup.tcl]
 read_verilog $::env(NETLIST)
 link_design hac_top
 
+# Nets that the metal-only revision joins keep their names and drivers
+foreach name {u_decoder.target_flushing u_config.status_write} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name for the revision's provision"
+  }
+  $net setDoNotTouch 1
+}
+
 # Slices by index
 set slices {}
 foreach inst [instances_of hac_slice] {
