@@ -11,8 +11,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
 # Global route, then repair on its wires
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -congestion_report_file [file join $::env(BLOCK_DIR) reports congestion.rpt]
+# A quarter of M2 to M4 is kept back for pin access (cell pins on M1, macro
+# pins on M4). M5 and M6 reach no cell or macro pin, and the one horizontal
+# layer over a macro pair is M6, so they keep back a tenth: at a quarter, four
+# edges (M3 in a valley, M6 at a macro's pin edge) ended one track over.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.10
+# The router writes its congestion report only where it finds congestion,
+# so an old report goes first
+set congestion_report [file join $::env(BLOCK_DIR) reports congestion.rpt]
+file delete -force $congestion_report
+global_route -verbose -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

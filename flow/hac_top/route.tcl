@@ -8,7 +8,16 @@ apply_settings
 set_propagated_clock [all_clocks]
 
 # Global routing and repair
-global_route -congestion_report_file $build/reports/route_congestion.rpt
+# A quarter of M2 to M5 is kept back for pin access (cell pins on M1, the
+# slices' pins on M3 and M5). M6 and M7 reach no pin, so they keep back a
+# tenth: at a quarter, four edges (M2 and M6, where the texture outputs leave
+# the spine for the east edge) ended one track over.
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# The router writes its congestion report only where it finds congestion,
+# so an old report goes first
+file delete -force $build/reports/route_congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 # Slew is repaired again on the global routes, because sign-off found scan enable
 # branches to the packer over the limit (345 ps against 320) after routing. Setup
