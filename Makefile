@@ -13,6 +13,8 @@ all: place
 -include model/murphi/model.mk
 -include flow/hac_top/hac_top.mk
 -include scripts/checks.mk
+-include eco/eco.mk
+-include flow/eco.mk
 
 # Continuous integration: the function checks, the flow at full size through
 # routing at both levels, the early sign-off checks on the placed layouts,
@@ -50,13 +52,19 @@ images:
 	convert $(BUILD)/hac_top/images/hac_top.png -resize 600x -colors 64 doc/images/hac_top.png
 
 # Whole sign-off: every level rebuilt to GDS, then the sign-off command on each
-# level, slice first, and the project's own checks. Outside CI.
-.PHONY: signoff
-signoff:
-	$(MAKE) THREADS=$(THREADS) slice-final top-final
-	$(SIGNOFF) run signoff/hac_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/hac_top.toml -j $(THREADS)
+# level and the project's own checks. Outside CI. The top's run starts only
+# after the slice's has passed, because its levels check reads that run.
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-top
 	$(MAKE) -k THREADS=$(THREADS) checks
+
+signoff-slice:
+	$(MAKE) THREADS=$(THREADS) slice-final
+	$(SIGNOFF) run signoff/hac_slice.toml -j $(THREADS)
+
+signoff-top: signoff-slice
+	$(MAKE) THREADS=$(THREADS) top-final
+	$(SIGNOFF) run signoff/hac_top.toml -j $(THREADS)
 
 # Views handed to chip integration, per level
 HANDOFF := $(BUILD)/handoff
