@@ -250,11 +250,10 @@ it). The top passes every item but one:
      - **fails**: besides the M7 straps, VDD and VSS have 1,080 pin shapes on M1
        (526), M2 (526) and M6 (28), all at the west and east die edges
 
-The supply pin miss is listed in ``signoff/pending``. The top's core fills the
-die, so the spine's rails and M6 straps run to the die edge, and the grid
-generator makes pins where they meet it. The slice keeps one site and one row
-between core and die to avoid exactly this. That reading comes from the layout
-and has not been tried in a run.
+The supply pin miss was closed in top-route-3: the top's core now stops 0.864 um
+inside the die at the west and east edges, so the spine's rails and M6 straps end
+short of the edge and only the M7 straps are supply pins. The five-light placements
+(41b2267) pass every item at both levels.
 
 The top's check was seen to fail on two copies of that DEF:
 

@@ -222,7 +222,8 @@ Power grid
 The top joins its M7 straps to the slice's M6 straps. The macro grids leave a
 halo of 0.2 um, inside the row keep-out, so the core's M5 straps still reach the
 first rail beside each macro. The slice's share of the static drop is 1.5% per
-rail at 2 mW a register file. The drop found at sign-off is given under Timing.
+rail, judged with each register file at its Liberty power plus the 2 mW that the
+limits add for its array. The drop found at sign-off is given under Timing.
 
 Scan and spare cells
 --------------------
@@ -332,8 +333,8 @@ At five lights the flow's figures are:
 The worst placed paths run from the reducer's ``pixel_valid`` through the
 release grant and the merge lanes' stall to the lane queues' entries. After the
 clock tree they are the merge loops, from a lane's ``e2_record`` through the
-adder to the write data of its register files. Sign-off has not been run at five
-lights.
+adder to the write data of its register files. The five-light sign-off runs are
+recorded in the runs (signoff5-1 and later).
 
 The figures at four lights (slice-signoff-1) are:
 
@@ -378,7 +379,8 @@ Every input that meets logic before its first register (``decl_valid``,
 at each switching port. The buffers are ``dont_touch``, so that repair keeps
 them. Inputs that go straight into flops or buffers need none.
 
-The static drop at the first sign-off run was 0.66% (4.6 mV) per rail at 2 mW a register file,
+The static drop at the first sign-off run was 0.66% (4.6 mV) per rail, with each register file
+at its Liberty power plus 2 mW,
 against the slice's share of 1.5%, with the supplies fed at the 20 M6 pin
 shapes of each net.
 

@@ -217,7 +217,8 @@ arrival, which the port budgets count from. Setup repair after the tree and afte
 global routing leaves the tree as it is, because its last step would move
 registers onto earlier or later leaves for slack.
 
-After routing, the registers of ``core_clk`` arrive between 433.2 and 473.0 ps at SS
+After routing in top-route-1 (four lights), the registers of ``core_clk`` arrive between
+433.2 and 473.0 ps at SS
 (mean 461.1 ps) and the slices' clock pins at 253 to 262 ps. Port registers lie
 within 15.9 ps of the mean at SS and 10.5 ps at FF. The views' insertion delay must
 match the slice's current layout: views from an older routing of the slice clocked
@@ -256,7 +257,7 @@ gates.
 .. list-table::
    :header-rows: 1
 
-   * - Spares
+   * - Spares, top-route-1 (four lights)
      - Count
    * - Clusters
      - 84
@@ -269,5 +270,6 @@ gates.
    * - Farthest logic cell from a cluster
      - 14.01 um
 
-The 15 um reach sets the count, which is above the 2% that the specification
-plans. Staggering the lines of clusters would save about one in seven of them.
+At five lights the top has 840 spare cells in 92 clusters, 2.10% of its cells, with
+the farthest cell 14.48 um from a cluster (41b2267). The 15 um reach sets the count,
+which is above the 2% that the specification plans. Staggering the lines of clusters would save about one in seven of them.
