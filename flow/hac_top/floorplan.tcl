@@ -5,14 +5,21 @@ source [file join [file dirname [info script]] setup.tcl]
 read_verilog $::env(NETLIST)
 link_design hac_top
 
-# Nets that the metal-only revision joins keep their names and drivers
-foreach name {u_decoder.target_flushing u_config.status_write} {
+# Nets that the metal-only revision joins keep their names and drivers, and
+# the tie of STATUS bit 6 stays one cell on one net: repair would otherwise
+# give each of its loads a tie of its own
+foreach name {u_decoder.target_flushing u_config.status_write u_config.status_spare} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
     error "no net $name for the revision's provision"
   }
   $net setDoNotTouch 1
 }
+set status_tie [[ord::get_db_block] findInst u_config.u_status_spare.u_cell]
+if {$status_tie eq "NULL"} {
+  error "no tie u_config.u_status_spare.u_cell for the revision's provision"
+}
+$status_tie setDoNotTouch 1
 
 # Slices by index
 set slices {}
