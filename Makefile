@@ -63,7 +63,7 @@ signoff-slice:
 	$(SIGNOFF) run signoff/hac_slice.toml -j $(THREADS)
 
 signoff-top: signoff-slice
-	$(MAKE) THREADS=$(THREADS) top-final
+	$(MAKE) THREADS=$(THREADS) top-final top-slice-typical
 	$(SIGNOFF) run signoff/hac_top.toml -j $(THREADS)
 
 # Views handed to chip integration, per level
