@@ -6,6 +6,7 @@
     "rtl/hac_fp16_to_fixed.sv",
     "rtl/hac_lane_queue.sv",
     "rtl/hac_decl_queue.sv",
+    "rtl/hac_tie_low.sv",
     "rtl/hac_merge_lane.sv",
     "rtl/hac_scoreboard.sv",
     "rtl/hac_reducer.sv",
@@ -37,7 +38,6 @@
       "rtl/hac_result_arbiter.sv",
       "rtl/hac_sync.sv",
       "rtl/hac_texture_stage.sv",
-      "rtl/hac_tie_low.sv",
       "rtl/hac_top.sv",
       "model/hac_model.sv",
       "tb/hac_tb.sv"
