@@ -4,7 +4,8 @@ Interface
 This document gives what the block shows at its ports and registers, with enough detail to
 build a model and a testbench from it alone. The sizing parameter ``LIGHTS`` (lights per pixel)
 is 5 in this revision, and the RTL elaborates for 2 to 5. All times are in ``core_clk`` cycles
-unless a ``cfg_clk`` cycle is named.
+unless a ``cfg_clk`` cycle is named. This is revision A0, and the metal-only revision A1
+differs only as its own section gives ("Revision A1").
 
 Clocks and resets
 -----------------
@@ -371,8 +372,12 @@ Ordering and shared resources
      - The read returns the value before the write
    * - An error and the clear of its counter in the same ``cfg_clk`` cycle
      - The counter becomes the number of errors of that cycle. An error is never lost
-   * - An error and the clear of its ``STATUS`` bit in the same ``cfg_clk`` cycle
-     - The bit stays set
+   * - An error and a clear of its ``STATUS`` bit
+     - The clear takes away only the errors that the configuration block has taken before
+       the clear's ``cfg_clk`` edge, and the bit stays set for any taken at that edge. An
+       error decided in the clear's own ``cfg_clk`` cycle reaches the block later, within the
+       4 ``core_clk`` cycles given under "Registers", and sets the bit again then, so a read
+       right after the clear can return the bit as 0. An error is never lost
    * - Flush back-pressure
      - Releases stop once the return queues are full, then results stop once the lane
        queues are full. Nothing is dropped
@@ -452,3 +457,100 @@ AXI4-Lite handshakes: ``axi_awready`` and ``axi_wready`` rise together for one c
 follows in the next cycle. ``axi_arready`` rises for one cycle when ``axi_arvalid`` is high and no
 read data is waiting, and ``axi_rvalid`` follows in the next cycle. Each side holds its
 response until the master's ready.
+
+Revision A1
+-----------
+
+A1 is a metal-only revision of A0 with two changes: a lane's write port serves a merge first
+while three or more of its results wait, and ``STATUS`` bit 6 becomes a sticky flag for a
+raster beat that waits for a tile buffer that is still flushing. Everything that this section
+does not list is as in A0, and the ``ID`` register reads 0x4843_0501 in both revisions, so
+software cannot tell them apart by it.
+
+.. list-table:: ``STATUS`` in A1
+   :header-rows: 1
+
+   * - Bits
+     - A0
+     - A1
+   * - 5:0
+     - Sticky error flags, RW1C
+     - As in A0
+   * - 6
+     - Reserved, reads 0, a write has no effect
+     - ``TARGET_FLUSHING``, a sticky status flag, RW1C. Set when a raster beat waits at the
+       port for the tile buffer of the next tile while that buffer is still flushing, cleared
+       by writing 1 with ``axi_wstrb[0]`` set. Not affected by ``count_en``
+   * - 9:8
+     - Tile buffer 0 or 1 open, RO
+     - As in A0
+
+Bit 6 is set by every ``core_clk`` cycle in which ``rast_valid`` is high, no tile is being
+declared, and the buffer that the next tile must use still holds a tile whose last flush beat
+has not transferred or has transferred in the cycle before. No tile is being declared after
+reset, and from the cycle after a tile's ending beat transfers until the next beat that starts
+a tile transfers. Tiles use the buffers in turn, buffer 0 first after reset. The beat's own
+fields do not matter, and ``rast_ready`` is low in every such cycle, so the condition lasts for
+as long as the beat waits. A condition of any single cycle sets the bit.
+
+The bit is set in normal operation and is not an error. Whenever the raster unit runs ahead of
+the flush, the first beat of a tile waits for the buffer of the tile two before it, so in
+steady streaming the bit is set in every tile. In the throughput workload, for example, tile
+2's first beat waits for buffer 0 from about cycle 1,540. Software reads the bit as a sign
+that the raster unit ran ahead, and a bench must expect it set in such runs.
+
+Bit 6 is set two or three ``core_clk`` cycles after the condition, as the table gives for a
+condition in the ``core_clk`` cycle that ends at ``core_clk`` edge t. A read returns the bit
+as it was before the ``cfg_clk`` edge at which the read is accepted (``axi_arvalid`` and
+``axi_arready`` high), so the first read that returns it set is accepted at the next
+``cfg_clk`` edge after the set.
+
+.. list-table:: From the condition to a read, A1
+   :header-rows: 1
+
+   * - Edge t
+     - Bit 6 set at edge
+     - First read that returns it set, accepted at edge
+   * - A ``cfg_clk`` edge
+     - t + 2
+     - t + 4
+   * - Not a ``cfg_clk`` edge
+     - t + 3
+     - t + 5
+
+A beat that still waits after a clear sets the bit again.
+
+.. list-table:: Requests that meet, A1
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A declaration and a merge for one lane's write port in one cycle
+     - The merge writes first while that lane's ingress queue holds three or more results at the
+       start of the cycle (its entry 2 is valid). Otherwise the declaration writes first. A
+       merge that drops its result never takes the port
+   * - A condition for ``STATUS`` bit 6 and a clear of the bit accepted at ``cfg_clk`` edge E
+     - The clear takes away only what was handed over before E. A condition in the
+       ``cfg_clk`` cycle before the clear's (the ``core_clk`` cycles that end at E - 3 and
+       E - 2) is handed over at E, and the bit stays set. A condition in the clear's own
+       ``cfg_clk`` cycle (ending at E - 1 or E) sets the bit again at E + 2, so a read
+       accepted at E + 2 returns 0 and one accepted at E + 4 returns 1
+
+While a lane holds declarations, its slice's declaration queue fills to its four entries, and
+then the raster port stalls (``rast_ready`` low) until the lane writes them. A result port
+whose head is for a quad behind the waiting beat stops with it, and so do the results behind
+that head. Nothing is dropped. The formats and the ports' timing constraints are as in A0, but
+the cycles in which readies rise and flush beats leave can differ. For the same accepted beats
+and results, the flush beats carry the same data and addresses in the same order as in A0.
+
+.. list-table:: What a reset of one domain alone does to ``STATUS`` bit 6, A1
+   :header-rows: 1
+
+   * - Reset
+     - Bit 6
+   * - ``core_rst_n`` alone
+     - Kept. A condition that the configuration block has not yet taken when the core logic
+       enters reset is lost, and none can occur until two tiles have been opened again
+   * - ``cfg_rst_n`` alone
+     - Cleared, reads 0 after the reset. A condition taken while the configuration logic is in
+       reset is lost, and a beat that still waits after the reset sets the bit again

@@ -159,7 +159,8 @@ cleared in that same cycle, before a beat for the new tile can be accepted. The 
 the buffer with the registered ``tile_done``, so results see the tile close as before.
 
 The decoder's term for "the next tile's buffer is still flushing while a beat is offered for
-it" is a named net (``target_flushing``), so that a later revision can record it.
+it" is a named net (``target_flushing``), so that a later revision can record it. Revision A1
+records it in ``STATUS`` bit 6 ("Revision A1").
 
 Pairing with five lights
 ------------------------
@@ -252,12 +253,12 @@ address is ``{y, x[4:3]}``, and the buffer selects the macro.
 * E2: the read data, registered, is merged with the result and written back. The merge checks
   the drop rules, ORs the masks, takes the FP16 minimum and adds the fixed-point distance.
 
-The write slot serves the declaration queue first and E2 second. An E2 that loses the slot
-holds, and E0 and E1 hold with it. Every write to a word is taken by E1 and E2 into their copy
-of that word when they hold the same buffer and word, whether the write comes from a
-declaration or from a merge, and whether or not they are holding. The macro returns the old
-word when one word is read and written at the same edge, so a read issued at the edge of a
-write is covered in the same way. No fixed window of past writes is needed.
+The write slot serves the declaration queue first and E2 second (revision A1 changes this
+order, see "Revision A1"). An E2 that loses the slot holds, and E0 and E1 hold with it. Every
+write to a word is taken by E1 and E2 into their copy of that word when they hold the same
+buffer and word, whether the write comes from a declaration or from a merge, and whether or
+not they are holding. The macro returns the old word when one word is read and written at the
+same edge, so a read issued at the edge of a write is covered in the same way. No fixed window of past writes is needed.
 
 The merge loop is one cycle: from the E2 record register through the forwarding choice, the
 minimum and the sum to the macro's write data and to the E2 register's own input for a
@@ -390,3 +391,438 @@ to ``rtl/`` needs a reason from a report, a review case or a failing test, and i
      - The path from ``flush_ready`` to the decoder's ready register missed by 45.1 ps at SS
        in the top's placed timing (top-place-1) and by 6.7 ps in sign-off (top-route-2)
        (63e934b)
+   * - Provisions for the metal-only revision: in each merge lane the write-port grant reads a
+       tie cell (``merge_first``) and ``decl_grant`` is a net of its own, and the configuration
+       block keeps its ``STATUS`` write strobe (``status_write``) by name. They join the two
+       provisions that the RTL has held since the freeze, the tie ``u_config.u_status_spare``
+       that ``STATUS`` bit 6 reads and the kept net ``u_decoder.target_flushing``, and the
+       top's floorplan now keeps that tie as one cell on one net (3abecf2). All of them leave
+       A0's function unchanged ("Provisions in A0")
+     - The revision's trial on the five-light netlist: ``decl_grant`` equalled the declaration
+       queue's request, so synthesis had folded the grant into the queue's own shift and probe
+       logic, and no set of its readers could be moved to a new grant in metal. The provision
+       nets also lost their names in three of five lanes in layout, so the layout now keeps the
+       tie cells and the two top-level nets as they are
+
+Revision A1
+-----------
+
+A1 is a metal-only revision of A0's routed layout, for the ray and raster units' next stepping,
+while A0 ships as it is. It makes exactly two functional changes, each with at most 30 of the
+spare cells placed in A0 at its level: the write-port order of every merge lane in the slice,
+and a sticky ``STATUS`` bit at the top for a raster beat that waits for a tile buffer that is
+still flushing. No instance is added, moved or resized, the clock tree is unchanged and
+nothing changes on any layer through M1 ("Cuts and connections"). The A1 RTL is A0's with the
+patch ``eco/rtl.patch``, which ``make a1-sources`` applies to a copy under ``build/a1/src/``.
+The Interface document gives what A1 changes at the ports and registers in its own section
+("Revision A1").
+
+Write-port order
+~~~~~~~~~~~~~~~~
+
+In A1 a lane's write slot serves E2 first while the lane's ingress queue holds three or more
+results, and the declaration queue first otherwise. The test is the valid bit of entry 2 of the
+ingress queue as it stands at the start of the cycle. The queue is packed toward its head, so
+that bit is set exactly when three or more results wait, the head included, and results in E1
+and E2 do not count. Only an E2 that will write competes for the slot. An empty E2, or one that
+drops its result, leaves the slot to the declaration as in A0.
+
+.. list-table:: Write slot of one lane in one cycle
+   :header-rows: 1
+
+   * - Declaration queue
+     - E2
+     - Ingress queue
+     - A0
+     - A1
+   * - Entry waiting
+     - Result to write
+     - Three or more
+     - Declaration, E2 holds
+     - E2, the declaration waits
+   * - Entry waiting
+     - Result to write
+     - Two or fewer
+     - Declaration, E2 holds
+     - Declaration, E2 holds
+   * - Entry waiting
+     - Empty, or dropping its result
+     - Any
+     - Declaration
+     - Declaration
+   * - Empty
+     - Result to write
+     - Any
+     - E2
+     - E2
+
+Nothing else in the lane changes. E1 and E2 take every write to their word into their copy
+whichever request has the slot, and the lane-pipeline model checks both orders (Protocol
+models). E0 still waits while any entry of the declaration queue covers its word.
+
+The grant's timing is new. A0 was timed with ``merge_first`` at a constant 0, so
+``decl_grant`` followed the declaration queue's request, a register output. In A1 the grant
+depends on whether E2 writes, which the drop checks decide inside the one-cycle merge loop, and
+``entry_valid[2]`` reaches it through a spare inverter. The grant selects the macro's write
+address and data, shifts the declaration queue and sets done bits. The measure of these paths
+is the timing of the slice's ECO at SS with 5% OCV, and the worst slack through ``decl_grant``
+will come from the A1 sign-off run, which has not been made yet.
+
+Declaration queue in A1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In A0 a lane writes each declaration within two cycles of its push, and a slice receives a
+push at most every other cycle, so only entry 0 of a declaration queue is ever used. No A0 run
+has therefore put a declaration into entries 1 to 3, shifted one out of them, or made E0 wait
+on a word that one of them holds. In A1 a declaration can wait behind merges, and the next
+declarations for that slice fill entries 1 to 3 for the first time. That logic sits in A0's
+frozen cells, so the A1 bench must reach it: its directed cases fill all four entries behind
+merges, and bring a result for each entry's word (both rows, both buffers) to E0 while the
+entry waits.
+
+The slice pulses ``decl_credit`` only once every lane has written a declaration, so while one
+lane holds declarations the top's four credits for that slice run out. The decoder's next beat
+for that slice then waits at the head of its buffer, later beats wait behind it, and once the
+buffer is full ``rast_ready`` stays low. Nothing is dropped and the declarations keep their
+order. Results for quads that are already declared keep going, but a result port whose head is
+for a quad behind the waiting beat stops whole. Results for other lanes behind that head wait
+with it, and the releases and flush beats that depend on them come later.
+
+A declaration waits only in cycles in which E2 writes a merge while entry 2 of the ingress
+queue is valid. Three or more results stay in the queue only while the top's credits are the
+limit, that is while a result for the lane waits at a result port whenever a credit comes
+back. A popped entry's credit then spends five cycles outside the queue: the lane's
+``lane_credit`` register, the arbiter's register of it, the arbiter's credit count (the result
+is sent in that cycle), the broadcast register and the slice's input register. The new result
+is in the queue in the sixth cycle. With the lane merging one result a cycle, five of the
+eight credits are therefore always outside the queue and three results are in it, so entry 2
+stays valid for as long as the supply lasts. The credits do not bound the wait. A release read
+in the slice does interrupt it: E0 reads nothing in that cycle, E2 is empty two cycles later,
+and a waiting declaration writes one row.
+
+What bounds the wait is the work left. A result whose word still has a declaration queued is
+never read, so every merge that passes a waiting declaration sets a new sample of a record that
+is already written, at most 8 for each record. A lane can thus pass at most 2 x 128 x 8 = 2,048
+merges, in the extreme case of two tiles in which every sample of this lane is expected and
+none has arrived, and only while no word of the slice is released. One port is enough to keep
+the wait going: once a short burst on two ports has put three results into the ingress queue,
+one result a cycle keeps entry 2 valid, as in the example below. At four results a cycle
+spread over the 40 lanes a lane gets about 0.1 results a cycle, and its queue seldom holds
+three. The wait also ends by itself once a result for one of the waiting quads reaches the head
+of the ingress queue: E0 waits for its declaration, the lane pops nothing, E1 and E2 are empty
+within two cycles, and the declaration takes the slot.
+
+``DECL_QUEUE_DEPTH`` stays 4, which A0's cells fix. The depth does not have to cover the wait:
+
+* No declaration is lost, because the top's four credits a slice bound the declarations that a
+  slice holds, as in A0, and the queue's and the slice's assertions check it.
+* There is no deadlock. The merges that keep a declaration waiting need no declaration, only
+  results from the ports. A port whose head waits for an undeclared quad stops only itself and
+  feeds no lane, so once the lane's supply ends, or holds only results of waiting quads, the
+  queue drops below three or stops at E0, and the declarations are written.
+* The depth only sets how long a wait the raster port rides out before it stalls. At the full
+  raster rate a quad takes about three cycles at the port and a slice owns one quad in four of
+  a row, so a slice receives a declaration about every 12 cycles. Entries 1 to 3 and the
+  decoder's buffer then cover a wait of about 50 cycles. Covering the extreme wait would need
+  about 2,048 / 12, some 170 entries. That is not needed, because the raster stream has slack:
+  a tile's 256 quads take about 770 cycles at the port, against 4,096 cycles for its results
+  at the throughput target, so the port can lose about 3,300 cycles a tile before it limits
+  throughput.
+
+For example, take lane 4 of slice 0 while tile 0 is being declared. Of its first 32 quads
+(rows ``qy`` 0 and 1), the eight with ``qx`` a multiple of 4 give slice 0 sixteen records in
+which lights 0 and 4 expect all 8 samples, and these have been written. From cycle 0 the ray
+unit offers the 128 light 4 results for these records on ports 0 and 1 in every cycle. No
+light 0 result comes, so no word of the slice is released. The arbiter sends two a cycle in
+cycles 1 to 4, which uses all eight credits, and they reach the ingress queue two a cycle in
+cycles 4 to 7. The lane pops one a cycle from cycle 4, so the queue holds five in cycle 7 and
+three from cycle 9 on. The first returned credit is used in cycle 7, and from then on one
+result is sent, and one arrives, in every cycle, which one port alone could supply. Meanwhile
+the raster stream declares the rest of tile 0 at the port's full rate. A declaration reaches
+lane 4 of slice 0 in cycle 16 and waits in entry 0, and the next three, 12 to 16 cycles apart,
+take entries 1 to 3 by cycle 56. The fifth finds no credit for slice 0, the decoder's buffer
+fills, and ``rast_ready`` stays low from cycle 65. The ports take the last result in cycle 125,
+the queue holds two in cycle 130, and the four declarations take the slot in cycles 130 to
+137, two rows each, while E2 holds. ``rast_ready`` rises again in cycle 135. The raster port
+has stalled for 70 cycles, and the lane has written a merge in every cycle from cycle 6 to
+cycle 129.
+
+Target-still-flushing flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 6 (``TARGET_FLUSHING``) is a sticky flag, set when a raster beat waits at the
+port for a tile buffer that is still flushing, and cleared by writing 1, like the error flags
+of bits 5:0. It is built the way those flags are, with the condition registered on
+``core_clk`` and held until the next ``cfg_clk`` edge, where the configuration block ORs it
+into the sticky bit.
+
+The bit records that the raster stream runs ahead of the flush, which is normal operation and
+not an error. In the throughput workload the raster port declares tile 0 in about 770 cycles
+and tile 1 in the next 770, so tile 2's first beat is offered near cycle 1,540, while tile 0,
+whose results take about 4,096 cycles, still holds buffer 0. The bit is then set in every tile
+for as long as the raster stream runs ahead, and a throughput run must expect it set. "Still
+flushing" is read as "its last flush beat has not yet transferred", and the registered
+``tile_done`` adds the cycle after that beat.
+
+The decoder's ``target_flushing`` is ``rast_valid & ~declaring & buffer_open[next_buffer]``. At
+the ports this is a beat offered at the raster port, and not yet accepted, while no tile is
+being declared and the buffer that the next tile must use still holds a tile whose flush has
+not finished:
+
+* No tile is being declared after reset, and from the cycle after a tile's ending beat
+  transfers (at five lights, a group 1 beat with ``last``, declaring or dropped) until a beat
+  that starts the next tile transfers.
+* Tiles use the buffers in turn, buffer 0 first after reset, so once tile n has ended, tile
+  n + 1 must use the buffer of tile n - 1.
+* That buffer counts as flushing from the transfer of its tile's first beat up to and
+  including the cycle after its last flush beat (``flush_last``) transfers. The packer's
+  ``tile_done``, which frees the buffer in the decoder, comes from a register, so the buffer is
+  free one cycle after the arbiter has seen the tile close.
+* The beat's own fields do not matter, since the decoder looks at a beat only once it has
+  accepted it. Any beat counts, whatever its group, tag and quad, although it is normally the
+  first beat of tile n + 1.
+
+In every such cycle ``rast_ready`` is low, because the decoder takes a beat outside a tile only
+once that buffer is free. The beat therefore waits at the port, and the condition holds in
+every cycle that it waits, up to the cycle after tile n - 1's last flush beat. A beat first
+offered in that very cycle makes a condition of one cycle. A beat offered once the buffer is
+free, and every beat inside a tile, never sets the bit. For example, after tiles 0 and 1 have
+ended, tile 2's first beat is offered while tile 0 still flushes in buffer 0. If tile 0's last
+flush beat transfers in cycle T, the condition holds up to cycle T + 1, and the beat is
+accepted in cycle T + 2.
+
+The decoder sits by the raster port on the west side of the die and the configuration block by
+the AXI4-Lite port on the east side, about 390 um apart. The condition is therefore registered
+beside the decoder first, so that only a flop-to-flop path crosses the die, and the hand-over
+to ``cfg_clk`` stays beside the configuration block. Three new registers carry the flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Placed
+     - Clock and reset
+     - Next value
+   * - ``u_decoder.target_flushing_q``
+     - Beside the decoder
+     - ``core_clk``, none
+     - ``target_flushing``
+   * - ``u_errors.flushing_seen``
+     - Beside the configuration block
+     - ``core_clk``, core reset
+     - ``target_flushing_q | (flushing_seen & ~cfg_clk_en)``
+   * - ``u_config.flushing_status`` (``STATUS`` bit 6)
+     - Beside the configuration block
+     - ``cfg_clk``, cfg reset
+     - ``(flushing_status & ~(status_write & axi_wdata[6])) | flushing_seen``
+
+``target_flushing_q`` needs no reset. The first ``core_clk`` edge of a core reset clears the
+decoder's state, so the condition is 0 from the second cycle of the reset on (it can still be
+1 in the first) and ``target_flushing_q`` is 0 from the second edge. ``flushing_seen`` is held
+at 0 for the whole reset, which lasts far longer than two cycles, so nothing that
+``target_flushing_q`` holds in between reaches it.
+
+``status_write`` is a write to ``STATUS`` with ``axi_wstrb[0]`` set, the same strobe that
+clears bits 5:0. ``flushing_seen`` takes ``target_flushing_q`` at every ``core_clk`` edge and
+holds it until a ``core_clk`` edge at which ``cfg_clk_en`` is high, which is the next
+``cfg_clk`` edge. At that edge the configuration block takes it and ``flushing_seen``
+restarts. The two clocks share the edge, so the hand-over is an ordinary timed path, as for
+the pending error counts. Bit 6 is thus set two ``core_clk`` cycles after the edge that ends
+the condition's cycle when that edge is a ``cfg_clk`` edge, and three cycles after it when it
+is not. The Interface document gives the cycles of the set, of a read and of a clear
+("Revision A1"). This gives the outcomes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A condition of a single ``core_clk`` cycle between two ``cfg_clk`` edges
+     - Not lost. ``target_flushing_q`` takes it and ``flushing_seen`` holds it until the next
+       ``cfg_clk`` edge
+   * - A write of 1 to bit 6 (``STATUS``, ``axi_wstrb[0]`` set)
+     - Clears it at the write's ``cfg_clk`` edge. A 0 in ``axi_wdata[6]`` leaves it
+   * - A condition near a clear
+     - The clear takes away only what was handed over before its edge. A condition handed
+       over at that edge keeps the bit set, and a later one sets it again at a later
+       ``cfg_clk`` edge
+   * - The beat still waits after a clear
+     - The bit is set again two or three cycles later
+   * - Cfg reset alone
+     - Bit 6 is 0 while the configuration logic is in reset and reads 0 after it. A condition
+       handed over while that logic is in reset is lost, and ``flushing_seen`` goes on as before
+   * - Core reset alone
+     - Bit 6 keeps its value. ``flushing_seen`` is cleared and its capture restarts after the
+       reset, so a condition that the configuration block has not taken when the core logic
+       enters reset is lost, as errors not yet added to a counter are. After the reset both
+       buffers are free
+   * - ``CONTROL.count_en``
+     - Has no effect on bit 6
+
+Timing of the flag
+~~~~~~~~~~~~~~~~~~
+
+The flag adds the paths below at the top. Only the second crosses the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Clocks
+     - Budget
+   * - ``rast_valid`` and the decoder's state
+     - ``target_flushing_q``
+     - ``core_clk``
+     - The port's 415 ps input budget, as for A0's raster inputs. The decoder's gate and the
+       spare flop are neighbours
+   * - ``target_flushing_q``
+     - ``flushing_seen``
+     - ``core_clk``
+     - A whole cycle across the die, with spare repeaters
+   * - ``cfg_clk_en``
+     - ``flushing_seen``
+     - ``core_clk``
+     - The port's 375 ps input budget. The port and the flop are both at the east edge
+   * - ``flushing_seen``
+     - Bit 6
+     - ``core_clk`` to ``cfg_clk``
+     - A short path, for which hold counts
+   * - ``status_write``, ``axi_wdata[6]``
+     - Bit 6
+     - ``cfg_clk``
+     - Local, with the AXI4-Lite input budget of half a ``cfg_clk`` cycle
+   * - Bit 6
+     - The ``axi_rdata[6]`` register
+     - ``cfg_clk``
+     - Local, through A0's read gate
+
+Every path is a register-to-register path or a port path of A0's constraints, checked as A0's
+are. At SS a path must arrive within 833 ps less the 25 ps setup uncertainty, with 5% OCV: the
+launch clock, the clock-to-Q, the wires, repeaters and gates at 105%, and the capture clock at
+95%, apart from the part of the tree that both share. Hold is checked at FF with the 8 ps hold
+uncertainty and the same derates. The crossing from ``target_flushing_q`` to ``flushing_seen``
+is long but has the whole cycle, where A0's path from ``flush_ready`` to the decoder had to
+cross after a 375 ps input delay. Spare buffers, or pairs of spare inverters, of the clusters
+along the spine serve as its repeaters, and the ECO places as many as the route needs within
+the count under "Spare cells". The path from ``flushing_seen`` to bit 6 is the one to watch for
+hold, because the ``cfg_clk`` leaves come later than the ``core_clk`` leaves beside them. In
+A0's routed top the scan link from each such cluster's ``core_clk`` spare flop to its
+``cfg_clk`` spare flop needed hold buffers. A spare buffer in series is the remedy. The ECO's
+timing at SS and FF measures every path of the table, and its figures will come from the A1
+sign-off run, which has not been made yet.
+
+Provisions in A0
+~~~~~~~~~~~~~~~~
+
+A1 reads and rewires these nets and cells of A0. Each is kept by name through synthesis and
+layout, because synthesis would fold a constant input away and drop a net with no load, which
+would leave nothing to rewire in metal. The top's provisions were confirmed in A0's routed top
+netlist made with the floorplan of 3abecf2, and the slice's ties in A0's routed slice netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Provision
+     - Level
+     - Kept by
+     - In A0's routed netlist
+   * - The tie ``u_merge_first`` on each lane's ``merge_first``, and ``decl_grant`` as a net of
+       its own
+     - Slice
+     - A ``dont_touch`` tie in the RTL, and the slice's layout keeping the tie cells
+     - Five ties, one a lane
+   * - ``u_config.status_write``, the ``STATUS`` write strobe
+     - Top
+     - ``keep`` in the RTL, and ``dont_touch`` on the net in the top's floorplan
+     - Driven, and read by the clears of bits 5:0
+   * - The tie ``u_config.u_status_spare`` that ``STATUS`` bit 6 reads
+     - Top
+     - A ``dont_touch`` tie in the RTL. The top's floorplan marks the tie and its net
+       ``u_config.status_spare`` ``dont_touch``, so that repair keeps one cell on one net
+     - ``u_config.u_status_spare.u_cell`` drives ``u_config.status_spare``, whose only loads
+       are two inputs (B2 and B3) of one AO332 of the ``STATUS`` read multiplexer
+       (``_19269_``). That gate reaches the D pin of ``u_config.axi_rdata[6]`` through an OR3
+       (``_19273_``)
+   * - ``u_decoder.target_flushing``
+     - Top
+     - ``keep`` in the RTL, and ``dont_touch`` on the net in the top's floorplan
+     - Driven by an AND3 of the decoder (``_31340_``), about 45 um from the west edge, with no
+       load
+
+Cuts and connections
+~~~~~~~~~~~~~~~~~~~~
+
+Every cut and every new connection of A1 is made on V1 or above, and no shape on M1 or below
+is added, removed or changed. A net is cut by removing a V1 via or wire on M2 or above, and a
+spare cell is joined by new V1 vias on its pins and wires on M2 or above. A0's layout allows
+this everywhere, because its detailed router never routes on M1. Its bottom routing layer is
+M2 at both levels: the slice's routing script gives it to the detailed router, and the top's
+routing layers are M2 to M7 from its setup. A0's nets therefore reach every cell pin through a
+V1 via, and the spare cells' inputs reach their cluster's tie the same way. In A0's finished
+layouts of both levels every M1 entry of a signal net is a V1 via, and none is an M1 wire.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells have no reset pin and the scan flops give only QN, so both resets and every
+inversion are made of spare gates. The counts below are those of the logic as written, from
+A0's routed netlists. The ECO run gives the cells used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Cells
+     - Count
+   * - Write-port order
+     - Slice
+     - One inverter a lane. It drives the net that the lane's ``u_merge_first`` tie drove
+       from the QN of the lane queue's ``entry_valid[2]`` flop, because every load of that
+       flop takes its QN and no true copy of the bit exists
+     - 5
+   * - ``STATUS`` bit 6, flops
+     - Top
+     - Scan flops for ``target_flushing_q`` on a ``core_clk`` leaf beside the decoder, and for
+       ``flushing_seen`` and bit 6 on a ``core_clk`` and a ``cfg_clk`` leaf beside the
+       configuration block
+     - 3
+   * - ``STATUS`` bit 6, gates
+     - Top
+     - Two for ``flushing_seen`` with its reset (an AOI22 and an AO22 when
+       ``target_flushing_q`` arrives at the polarity of its QN, a NOR2 and an AO22 when it
+       arrives inverted), an AO22 and an OAI22 for bit 6 with its clear and its reset, and an
+       inverter that gives bit 6 at its true polarity to the read path in place of the
+       ``u_config.status_spare`` tie
+     - 5
+   * - ``STATUS`` bit 6, where needed
+     - Top
+     - An inverter for each reset if no tap of the polarity needed is near (A0's top has taps
+       of both polarities of both resets beside the configuration block), and a buffer for
+       ``axi_wdata[6]``, which has no load in A0
+     - Up to 3
+   * - ``STATUS`` bit 6, repeaters and delays
+     - Top
+     - Buffers, or inverters in pairs, on the crossing (up to 12), and buffers for hold from
+       ``flushing_seen`` to bit 6 (up to 2)
+     - Up to 14
+
+The top therefore uses at most 25 of its 30 cells, and the slice 5.
+
+What A1 does not change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ID`` register reads 0x4843_0501 in both revisions, revision field included. Software
+cannot tell A1 from A0 by it, nor by ``STATUS`` bit 6, which reads 0 in A1 too until it is
+set, so the revision must be known from outside the block. The ports, every format and the
+ports' timing constraints are as in A0, and so are ``CONTROL``, ``STATUS`` bits 5:0 and 9:8,
+the error counters, the resets and their lengths, the texture bus and scan. The cycles in
+which readies rise and flush beats leave can differ from A0, because a lane may write a
+declaration later and the raster port may stall, as in the example under "Declaration queue in
+A1". A1 changes when a lane writes a record, never what a record holds, because a declaration
+and a merge never meet on one word. For the same accepted beats and results, the flush beats
+therefore carry the same data and addresses in the same order as in A0, and a bench that
+compares the two revisions compares these rather than cycles. The bound of 8 cycles for a
+result that meets nothing in its lane and the throughput target of 4,096 cycles a tile hold
+for A1 as they stand.
