@@ -14,7 +14,7 @@ SCAN_STAGE ?= route
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
 CHECKS := four_state scan_shift_slice scan_shift_top slice_utilization channel_width \
-  slvt_slice slvt_top spares_slice spares_top ir_drop_sum flat_timing
+  slvt_slice slvt_top spares_slice spares_top ir_top_cells ir_drop_sum flat_timing
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 checks: $(addprefix check-,$(CHECKS))
@@ -111,10 +111,16 @@ check-spares_slice:
 check-spares_top:
 	$(call layout_check,spares_top,scripts/spares.tcl,$(TOP_CHECK_DB),$(SPARES_LIMIT))
 
-check-ir_drop_sum:
+# The top's own cells against its 1.0% share, from its sign-off run's voltages
+check-ir_top_cells:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/ir_top_cells.py $(CHECK_DIR)/ir_top_cells.json \
+	  --ir-dir $(SIGNOFF_REPORTS)/hac_top/ir --exclude 'g_slice[[]*[]].u_slice'
+
+check-ir_drop_sum: check-ir_top_cells
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/ir_share.py $(CHECK_DIR)/ir_drop_sum.json \
-	  --slice-report $(SIGNOFF_REPORTS)/hac_slice/report.json --top-report $(SIGNOFF_REPORTS)/hac_top/report.json
+	  --slice-report $(SIGNOFF_REPORTS)/hac_slice/report.json --top-cells-record $(CHECK_DIR)/ir_top_cells.json
 
 # Flat timing of both levels, in each mode at each corner. ASAP7 has one set of
 # extraction rules, so one extraction serves both corners.

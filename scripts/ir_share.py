@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Static IR drop of the slice and the top added together, from their sign-off reports."""
+"""Static IR drop of the slice and the top added together.
+
+The slice's share comes from its sign-off report. The top's comes from the
+record of the check of the top's own cells (ir_top_cells), because the top's
+sign-off figure at a slice is the slice's own M6 metal (see that check).
+"""
 
 import argparse
 import json
@@ -24,17 +29,32 @@ def level_drop(report_path):
     return float(value), None
 
 
+def cells_drop(record_path):
+    """The top cells' worst drop from the ir_top_cells record, or the reason it cannot be read."""
+    path = Path(record_path)
+    if not path.is_file():
+        return None, f"no record {path}"
+    try:
+        record = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        return None, f"unreadable record {path}: {error}"
+    value = record.get("value")
+    if not isinstance(value, (int, float)):
+        return None, f"no figure in {path}: {record.get('reason', '')}"
+    return float(value), None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("record")
     parser.add_argument("--slice-report", required=True)
-    parser.add_argument("--top-report", required=True)
+    parser.add_argument("--top-cells-record", required=True)
     arguments = parser.parse_args()
 
     drops = {}
     reasons = []
-    for level, report in (("hac_slice", arguments.slice_report), ("hac_top", arguments.top_report)):
-        drop, reason = level_drop(report)
+    for level, (drop, reason) in (("hac_slice", level_drop(arguments.slice_report)),
+                                  ("hac_top", cells_drop(arguments.top_cells_record))):
         drops[level] = drop
         if reason:
             reasons.append(reason)
