@@ -21,10 +21,25 @@ global_route -verbose -congestion_report_file $build/reports/route_congestion.rp
 estimate_parasitics -global_routing
 # Slew is repaired again on the global routes, because sign-off found scan enable
 # branches to the packer over the limit (345 ps against 320) after routing. Setup
-# is repaired with 10 ps in hand, since sign-off read a clock gate's enable port
-# path 4.6 ps worse than the flow.
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+# is repaired with 20 ps in hand, since sign-off read a clock gate's enable port
+# path 4.6 ps and a raster input's path to the decoder 9.4 ps worse than the
+# flow. Setup repair rebuffers, and one of its buffers (a BUFx2 on 40 scan
+# enables of the packer) broke the slew limit again, so slew is repaired once
+# more behind it, and setup once more behind that, because the slew buffers
+# lengthened the functional-mode path from scan_in[7] to slice 7 by 26 ps.
+# The constraints hold scan_en at 0 in the functional mode, which leaves the
+# scan enable tree constant, so slew repair never saw it: a BUFx2 from
+# placement's setup repair drove 40 of the packer's scan enables at 347 ps.
+# Slew is repaired with scan_en free, and timing with it held.
+proc repair_slew {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_slew
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_slew
+repair_timing -setup -setup_margin 20
 # Hold is repaired with 30 ps in hand, because extraction reads the scan inputs'
 # paths into the slices up to 14 ps shorter than the global routes, and flat timing
 # counts the raster inputs from a mean arrival that the slices' registers pull
