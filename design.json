@@ -52,7 +52,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 28,
+    "seconds": 31,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
@@ -63,7 +63,8 @@
       "+test=errors +seed=7",
       "+test=directed +seed=8",
       "+test=stress +seed=9",
-      "+test=raster +seed=10"
+      "+test=raster +seed=10",
+      "+test=lanes +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 25,
+    "seconds": 28,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
@@ -54,7 +54,8 @@
       "+test=both_reset +seed=5 +verilator+rand+reset+2",
       "+test=axi +seed=6",
       "+test=errors +seed=7",
-      "+test=directed +seed=8"
+      "+test=directed +seed=8",
+      "+test=lanes +seed=11"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },
