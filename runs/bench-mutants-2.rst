@@ -49,3 +49,7 @@ Five mutants survive, and no legal traffic reaches them at five lights:
 These reasons come from reading the RTL against the specification; the mutants were not proved
 equivalent by a tool. Coverage was not measured again after the two cases were added, which
 only add traffic and keep every check.
+
+bench-mutants-3 later checked the five with sequential equivalence from reset. None was proved,
+and a directed simulation reached the lane-queue mutant with legal traffic at five lights, so
+the reason given above for it is wrong.
