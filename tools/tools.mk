@@ -49,6 +49,13 @@ EQUIVALENCE_SCAN_OUTPUTS ?= scan_out
 EQUIVALENCE_CLOCKS ?= core_clk
 EQUIVALENCE_CONSTANTS ?= scan_en: 0
 
+# Resets held from power-up, as PORT=VALUE words, for a proof that starts
+# from reset rather than from any power-up. Empty, the proof takes every
+# power-up. A job for which the search finds no relation between the
+# registers from power-up can still end with an answer from reset.
+EQUIVALENCE_RESETS ?=
+EQUIVALENCE_RESET_CYCLES ?= 16
+
 # $(call run_equivalence,BLOCK,FOLDER,NETLIST,STAGES,RTL,MACRO_LIBS)
 # Macro views are read from copies in the folder, since a view of another build
 # may lie behind a symbolic link.
@@ -71,6 +78,8 @@ python3 tools/drop_ports.py $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--port $(
   echo "coarse_cells: true"; \
   echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_CLOCKS)))]"; \
   echo "constants: {$(EQUIVALENCE_CONSTANTS)}"; \
+  $(if $(strip $(EQUIVALENCE_RESETS)),echo "reset: {$(subst =,: ,$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_RESETS))))}"; \
+  echo "reset_cycles: $(EQUIVALENCE_RESET_CYCLES)";) \
   echo "hints: [in/stages]"; \
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
