@@ -1,0 +1,739 @@
+--- a/tb/hac_tb.sv
++++ b/tb/hac_tb.sv
+@@ -174,6 +174,16 @@
+   logic [39:0] reset_access_result;
+   bit   reset_access_pending;
+ 
++  // STATUS bit 6 condition of the cycle being driven, and a raster beat that stays offered
++  // after the core reset pin falls, up to the edge quiet_edge
++  bit   flushing_condition;
++  bit   offer_in_reset;
++  int   quiet_edge;
++
++  // Labels of bit 6's own reads, and the count of STATUS reads with bit 6 clear and set
++  int   flag_label;
++  int   flag_reads [2];
++
+   // Texture source and its history
+   int           tex_percent;
+   bit           tex_script [$];
+@@ -194,6 +204,17 @@
+   int beats_accepted;
+   int last_raster_cycle;
+   int bench_next_buffer;
++  int raster_hold_until;
++
++  // Cycle of every accepted beat and, while log_results is set, every accepted result
++  typedef struct {
++    int          cycle;
++    logic [39:0] data;
++  } accepted_t;
++
++  int        beat_cycle_of [int];
++  bit        log_results;
++  accepted_t result_log [$];
+ 
+   // Ray unit
+   typedef struct {
+@@ -212,10 +233,16 @@
+   int wait_count;
+   int wait_max;
+ 
++  // Ports in side_ports take only from the side queue, so that two lanes can be fed apart
++  ray_item_t side_queue [$];
++  bit [3:0]  side_ports;
++
+   // Tile memory side
+   int flush_percent;
+   int flush_hold_until;
+   int flush_period;
++  bit hold_last_flush;
++  int last_flush_cycle;
+   int tile_done_cycle [$];
+   int last_result_cycle [2][1024];
+   longint flush_latency_sum;
+@@ -727,6 +754,7 @@
+     if ({got[31:10], got[7:0]} !== {r_expected[31:10], r_expected[7:0]}) begin
+       fail($sformatf("STATUS read %h, expected %h in bits other than 9:8", got, r_expected));
+     end
++    flag_reads[got[6] === 1'b1]++;
+     matched = 0;
+     for (int c = r_history_from; c <= cycle; c++) begin
+       if (c >= 0 && open_history[c % 64] === got[9:8]) matched = 1;
+@@ -916,6 +944,7 @@
+       if (model.tiles_started != started) begin
+         foreach (last_result_cycle[model.declaring_buffer][p]) last_result_cycle[model.declaring_buffer][p] = -1;
+       end
++      beat_cycle_of[beats_accepted] = cycle;
+       beats_accepted++;
+       last_raster_cycle = cycle;
+       last_progress_cycle = cycle;
+@@ -969,6 +998,7 @@
+           port_extra[p] = 0;
+         end
+         last_result_cycle[buffer][32 * res_data[p][RES_Y +: 5] + res_data[p][RES_X +: 5]] = cycle;
++        if (log_results) result_log.push_back('{cycle, res_data[p]});
+         results_accepted++;
+         last_progress_cycle = cycle;
+         if (verbose < 0) $display("cycle %0d port %0d result %h", cycle, p, res_data[p]);
+@@ -983,6 +1013,7 @@
+   function automatic void clear_core_traffic();
+     raster_queue.delete();
+     ray_queue.delete();
++    side_queue.delete();
+     rast_valid = 0;
+     res_valid = '0;
+     beats_accepted = beats_queued;
+@@ -998,12 +1029,13 @@
+       add_tile();
+     end
+ 
+-    if (core_quiet || core_rst_n !== 1'b1) begin
++    if (core_quiet || (core_rst_n !== 1'b1 && !offer_in_reset)) begin
+       rast_valid = 0;
+       res_valid = '0;
+     end else begin
+       // Raster
+-      if (!rast_valid && raster_queue.size() != 0 && cycle > last_raster_cycle + raster_queue[0].gap) begin
++      if (!rast_valid && raster_queue.size() != 0 && cycle > last_raster_cycle + raster_queue[0].gap
++          && cycle >= raster_hold_until) begin
+         rast_valid = 1;
+         rast_data = raster_queue[0].data;
+       end
+@@ -1019,6 +1051,15 @@
+       start = random_below(4);
+       for (int i = 0; i < 4; i++) begin
+         int p = (start + i) % 4;
++        if (side_ports[p]) begin
++          if (!res_valid[p] && side_queue.size() != 0 && side_queue[0].beat < beats_accepted) begin
++            ray_item_t item = side_queue.pop_front();
++            res_valid[p] = 1;
++            res_data[p] = item.data;
++            offered_cycle[p] = cycle;
++          end
++          continue;
++        end
+         if (!res_valid[p] && ray_queue.size() != 0 && chance(ray_percent)
+             && (ray_queue[0].beat < beats_accepted)
+             && cycle >= last_launch_cycle + ray_queue[0].gap) begin
+@@ -1044,6 +1085,8 @@
+     if (!first_reset_done || flush_hold_until > cycle) flush_ready = 0;
+     else if (flush_period > 0) flush_ready = (cycle % flush_period == 0);
+     else flush_ready = chance(flush_percent);
++    if (hold_last_flush && flush_after[272] === 1'b1 && flush_after[0] === 1'b1 && cycle != last_flush_cycle)
++      flush_ready = 0;
+ 
+     // A probe closes once its window has passed
+     if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + probe_queue[0].window) begin
+@@ -1090,6 +1133,16 @@
+     end
+   endfunction
+ 
++  // Whether a domain's logic takes its reset at this edge: from the fifth edge after its pin
++  // falls to the fourth after it rises
++  function automatic bit core_logic_reset();
++    return core_fall_edge >= 5 || (core_rise_edge >= 1 && core_rise_edge <= 4);
++  endfunction
++
++  function automatic bit cfg_logic_reset();
++    return cfg_fall_edge >= 5 || (cfg_rise_edge >= 1 && cfg_rise_edge <= 4);
++  endfunction
++
+   // The model follows each domain into reset once its logic is held there
+   function automatic void reset_actions();
+     if (core_fall_edge >= 0 && core_fall_edge == core_quiet_edge) begin
+@@ -1107,6 +1160,7 @@
+         core_fall_edge = 0;
+         core_rise_edge = -1;
+         core_quiet_edge = random_below(4);
++        if (quiet_edge >= 0) core_quiet_edge = quiet_edge;
+         if (core_quiet_edge == 0) begin
+           core_quiet = 1;
+           clear_core_traffic();
+@@ -1171,11 +1225,13 @@
+       reset_edge_checks();
+       if (core_rst_n === 1'b1 || core_fall_edge <= 5) core_edge();
+       if (cfg_edge) axi_edge();
++      model.clock_flushing(flushing_condition, cfg_edge, core_logic_reset(), cfg_logic_reset());
+       reset_actions();
+       open_history[cycle % 64] = {model.open[1], model.open[0]};
+ 
+       // Next inputs
+       core_drive();
++      flushing_condition = model.target_flushing(rast_valid);
+       texture_drive();
+       if (cfg_edge) axi_drive();
+       cfg_clk_en = ~cfg_clk_en;
+@@ -1208,7 +1264,7 @@
+   // Wait for the traffic and the register accesses to finish
+   task automatic drain(int limit = 100000);
+     int start = cycle;
+-    while (!(raster_queue.size() == 0 && ray_queue.size() == 0 && res_valid == '0 && !rast_valid
++    while (!(raster_queue.size() == 0 && ray_queue.size() == 0 && side_queue.size() == 0 && res_valid == '0 && !rast_valid
+              && model.idle() && model.waiting[0].size() == 0 && model.waiting[1].size() == 0
+              && axi_idle() && tiles_to_feed == 0)) begin
+       tick();
+@@ -1244,6 +1300,8 @@
+     $display("results %0d, flush beats %0d, tiles %0d, texture beats %0d, AXI reads %0d writes %0d",
+              results_accepted, model.beats_flushed, model.tiles_completed, tex_beats_checked,
+              axi_reads_done, axi_writes_done);
++    $display("cycles %0d; STATUS reads with bit 6 clear %0d, set %0d; conditions handed over %0d, %0d of them at a clear",
++             cycle, flag_reads[0], flag_reads[1], model.flushing_handovers, model.flushing_set_at_clear);
+     $display("errors counted: light %0d tile %0d undeclared %0d unexpected %0d duplicate %0d raster %0d",
+              model.errors_total[0], model.errors_total[1], model.errors_total[2],
+              model.errors_total[3], model.errors_total[4], model.errors_total[5]);
+@@ -1352,6 +1410,8 @@
+       wait_axi();
+       axi_write(ADDR_CONTROL, 0);
+       axi_read(ADDR_COUNTER);
++      if (round % 2 == 0) axi_write(ADDR_STATUS, 32'h40);
++      axi_read(ADDR_STATUS);
+       wait_axi();
+       ticks(random_below(2));
+ 
+@@ -1364,6 +1424,7 @@
+       if (core) core_pin_next = 0;
+       if (cfg) cfg_pin_next = 0;
+       tick();
++      if (round % 2 == 1) axi_write(ADDR_STATUS, 32'h40);
+       axi_read(ADDR_CONTROL);
+       axi_read(ADDR_STATUS);
+       ticks(15);
+@@ -1388,6 +1449,201 @@
+     tiles_to_feed = 2;
+   endtask
+ 
++  // STATUS bit 6 (TARGET_FLUSHING). check_read compares every read with the model, and the
++  // cases below also compare it with what the case itself sets up
++  function automatic void check_flag(int label, bit expected, string what);
++    axi_result_t found;
++    if (!find_result(label, found)) fail($sformatf("no STATUS read %s", what));
++    else if (found.data[6] !== expected)
++      fail($sformatf("STATUS bit 6 read %b %s, expected %b", found.data[6], what, expected));
++  endfunction
++
++  task automatic expect_flag(bit expected, string what);
++    flag_label++;
++    axi_read(ADDR_STATUS, flag_label);
++    wait_axi();
++    check_flag(flag_label, expected, what);
++  endtask
++
++  // A tile of one empty quad, which only its flush keeps open
++  function automatic void add_flush_tile();
++    logic [7:0] masks [4][MASK_LIGHTS];
++    foreach (masks[p, l]) masks[p][l] = '0;
++    tiles_generated++;
++    void'(push_quad(0, new_tag(bench_next_buffer), 1'b1, masks, 0));
++    bench_next_buffer = 1 - bench_next_buffer;
++  endfunction
++
++  // Tile n's last flush beat waits at the port and tile n + 1 has been taken
++  task automatic wait_flush_held();
++    while (!(flush_after[272] === 1'b1 && flush_after[0] === 1'b1 && raster_queue.size() == 0 && !rast_valid)) tick();
++    ticks(4);
++  endtask
++
++  // Tile n's last flush beat waits at the port and the first beat of tile n + 2 waits for its
++  // buffer
++  task automatic wait_beat_waiting();
++    while (!(flush_after[272] === 1'b1 && flush_after[0] === 1'b1 && rast_valid && !model.declaring)) tick();
++    ticks(8);
++  endtask
++
++  // The held last flush beat goes at the next edge
++  task automatic release_last_flush();
++    last_flush_cycle = cycle + 1;
++    ticks(2);
++  endtask
++
++  // Conditions of one cycle. Tile n's last flush beat is released in cycle release_cycle, so
++  // that the decoder still holds the buffer in the next cycle only, and tile n + 2's beat is
++  // first offered offset cycles after that one. phase is cfg_clk_en in that cycle: with 1 the
++  // edge that ends it is a cfg_clk edge, which comes too early for the flag, so that
++  // flushing_seen must hold it over the next edge. A clear of bit 6 is queued clear_lead
++  // cycles before the release, unless clear_lead is negative
++  task automatic flag_cycle_case(int offset, bit phase, int clear_lead);
++    int release_cycle;
++    int met = model.flushing_set_at_clear;
++    string what;
++
++    wait_flush_held();
++    axi_write(ADDR_STATUS, 32'h40);
++    expect_flag(0, "before a condition of one cycle");
++    raster_hold_until = 1 << 30;
++    add_flush_tile();
++    release_cycle = cycle + 8;
++    if ((cfg_clk_en ^ 1'((release_cycle + 1 - cycle) % 2)) != phase) release_cycle++;
++    last_flush_cycle = release_cycle;
++    raster_hold_until = release_cycle + 1 + offset;
++    if (clear_lead >= 0) begin
++      while (cycle < release_cycle - clear_lead) tick();
++      axi_write(ADDR_STATUS, 32'h40);
++    end
++    while (cycle < release_cycle + 16) tick();
++    raster_hold_until = 0;
++
++    what = $sformatf("after a beat offered %0d cycles after the decoder's last flushing cycle, cfg_clk_en %b, clear %0d cycles ahead",
++                     offset, phase, clear_lead);
++    if (clear_lead < 0) expect_flag(offset <= 0, what);
++    else if (model.flushing_set_at_clear != met) expect_flag(1, what);
++    else expect_flag(model.flushing_status, what);
++  endtask
++
++  // A reset of one domain or both, with the pins low for a number of cycles
++  task automatic reset_pins(bit core, bit cfg, int cycles);
++    if (core) core_pin_next = 0;
++    if (cfg) cfg_pin_next = 0;
++    ticks(cycles);
++    core_pin_next = 1;
++    cfg_pin_next = 1;
++  endtask
++
++  // A chain of one-quad tiles whose last flush beats wait for the case: a beat waiting for a
++  // flushing buffer across clears and writes that must not clear, with count_en at 0; one-cycle
++  // conditions; and a reset of each domain alone. Accesses queued inside a reset wait in the
++  // master and go in the first cycle after it
++  task automatic test_flag();
++    axi_result_t found;
++
++    drain();
++    flush_percent = 100;
++    axi_write(ADDR_STATUS, 32'h7F);
++    expect_flag(0, "after a clear with the block idle");
++    axi_write(ADDR_CONTROL, 32'h0);
++    hold_last_flush = 1;
++    last_flush_cycle = -1;
++    add_flush_tile();
++    add_flush_tile();
++    add_flush_tile();
++    wait_beat_waiting();
++    expect_flag(1, "while a beat waits for a flushing buffer");
++    flag_label++;
++    axi_read_write(ADDR_STATUS, ADDR_STATUS, 32'h40, 4'h1, flag_label);
++    wait_axi();
++    if (!find_result(flag_label, found) || found.data[6] !== 1'b1) fail("STATUS bit 6 did not read 1 at its own clear");
++    expect_flag(1, "after a clear while the beat still waits");
++    release_last_flush();
++    while (raster_queue.size() != 0) tick();
++    ticks(8);
++    expect_flag(1, "once the beat has been taken");
++    axi_write(ADDR_STATUS, 32'h40, 4'b1110);
++    expect_flag(1, "after a write of 1 without axi_wstrb[0]");
++    axi_write(ADDR_STATUS, 32'hBF);
++    expect_flag(1, "after a write of 0 to it");
++    axi_write(ADDR_STATUS, 32'h40);
++    expect_flag(0, "after a clear with no beat waiting");
++    ticks(40);
++    expect_flag(0, "40 cycles after that clear");
++    axi_write(ADDR_CONTROL, 32'h1);
++
++    // One cycle, taken at the next cfg_clk edge or held over one core_clk edge, none once the
++    // buffer is free, and clears around the edge that takes it
++    flag_cycle_case(0, 1'b1, -1);
++    flag_cycle_case(0, 1'b0, -1);
++    flag_cycle_case(1, 1'b0, -1);
++    flag_cycle_case(0, 1'b0, 2);
++    flag_cycle_case(0, 1'b1, 2);
++    if (model.flushing_set_at_clear == 0) fail("no condition of one cycle met a clear of bit 6 at its cfg_clk edge");
++
++    // A cfg_clk reset while a beat waits: the bit is set again right after it. Then a cfg_clk
++    // reset in which the beat goes in: what the core side holds then is lost
++    add_flush_tile();
++    wait_beat_waiting();
++    cfg_pin_next = 0;
++    ticks(2);
++    flag_label++;
++    axi_read(ADDR_STATUS, flag_label);
++    ticks(20);
++    cfg_pin_next = 1;
++    wait_axi();
++    check_flag(flag_label, 1'b1, "in the first cycle after a cfg_clk reset while a beat still waits");
++    cfg_pin_next = 0;
++    ticks(8);
++    release_last_flush();
++    ticks(14);
++    flag_label++;
++    axi_read(ADDR_STATUS, flag_label);
++    cfg_pin_next = 1;
++    wait_axi();
++    check_flag(flag_label, 1'b0, "in the first cycle after a cfg_clk reset in which the beat went in");
++
++    // A core_clk reset alone keeps the bit, and the first beat after it cannot set it again
++    add_flush_tile();
++    wait_beat_waiting();
++    reset_pins(1, 0, 20);
++    add_flush_tile();
++    ticks(12);
++    expect_flag(1, "after a core_clk reset alone");
++    axi_write(ADDR_STATUS, 32'h40);
++    expect_flag(0, "after a clear that follows a core_clk reset");
++
++    // The core logic takes its reset at the fifth edge after the pin falls, so a condition in
++    // cycle 3 after the fall is lost unless edge 5 is a cfg_clk edge, which takes it
++    for (int trial = 0; trial < 2; trial++) begin
++      bit cfg_at_five = trial;
++      add_flush_tile();
++      wait_flush_held();
++      axi_write(ADDR_STATUS, 32'h40);
++      expect_flag(0, "before a core_clk reset");
++      raster_hold_until = 1 << 30;
++      add_flush_tile();
++      if (cfg_clk_en != cfg_at_five) tick();
++      offer_in_reset = 1;
++      quiet_edge = 8;
++      core_pin_next = 0;
++      raster_hold_until = cycle + 3;
++      ticks(20);
++      core_pin_next = 1;
++      ticks(40);
++      offer_in_reset = 0;
++      quiet_edge = -1;
++      raster_hold_until = 0;
++      expect_flag(cfg_at_five, $sformatf("after a core_clk reset with a condition in cycle 3 after the pin fell, edge 5 %s",
++                                         cfg_at_five ? "a cfg_clk edge" : "not a cfg_clk edge"));
++      add_flush_tile();
++    end
++    hold_last_flush = 0;
++    drain();
++  endtask
++
+   // Registers and their access rules
+   task automatic test_axi();
+     axi_result_t found;
+@@ -1426,7 +1682,7 @@
+     ticks(64);
+     for (int a = 12'h008; a <= 12'h024; a += 4) axi_read(12'(a));
+ 
+-    // RW1C only through byte lane 0; bits 9:8 and 6 are not writable
++    // RW1C only through byte lane 0; bits 9:8 are not writable
+     axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1110);
+     axi_read(ADDR_STATUS);
+     axi_write(ADDR_STATUS, 32'h0000_0301);
+@@ -1474,6 +1730,9 @@
+         else axi_write(ADDR_STATUS, 32'h0, 4'h1, 0, 0, 50);
+       end
+     end
++
++    // STATUS bit 6 of A1
++    test_flag();
+   endtask
+ 
+   // Dropped results and beats, their counts and sticky bits. Four quad rows give each tile
+@@ -2062,6 +2321,279 @@
+     end
+   endtask
+ 
++  // Write-port order. Slices 0 and 1 own columns 2qx and 2qx + 1 of the quads with
++  // qx mod 4 = 0. The cases feed slice 0's lane ORDER_LIGHT while slice 0 receives
++  // declarations, and slice 1's lane 0 beside it. Each tile of declarations is also the
++  // source of the next case's results
++  localparam int ORDER_LIGHT = LIGHTS - 1;
++  localparam int ORDER_RESULTS = 128;
++
++  ray_item_t order_lane_items [$];
++  ray_item_t order_side_items [$];
++  logic [5:0] order_tag;
++
++  // A tile of the quads with qx mod 4 = 0 in quad rows 0 to rows - 1. Those numbered first to
++  // last expect lane_mask in slice 0's lane ORDER_LIGHT and side_mask in slice 1's lane 0, and
++  // every other record is empty. The results go to order_lane_items and order_side_items, and
++  // the number of the tile's first beat is returned
++  function automatic int add_order_tile(int rows, int first, int last, logic [7:0] lane_mask,
++                                        logic [7:0] side_mask);
++    int buffer = bench_next_buffer;
++    int first_beat = beats_queued;
++
++    order_tag = new_tag(buffer);
++    bench_next_buffer = 1 - buffer;
++    tiles_generated++;
++    order_lane_items.delete();
++    order_side_items.delete();
++    for (int i = 0; i < 4 * rows; i++) begin
++      int q = 4 * i;
++      bit chosen = (i >= first && i <= last);
++      logic [7:0] masks [4][MASK_LIGHTS];
++      int beat;
++      foreach (masks[p, l]) masks[p][l] = '0;
++      if (chosen) begin
++        masks[0][ORDER_LIGHT] = lane_mask;
++        masks[2][ORDER_LIGHT] = lane_mask;
++        masks[1][0] = side_mask;
++        masks[3][0] = side_mask;
++      end
++      beat = push_quad(q, order_tag, i == 4 * rows - 1, masks, 0);
++      for (int k = 0; k < 32 && chosen; k++) begin
++        bit side = k >= 16;
++        int s = k % 8;
++        ray_item_t item;
++        if (!(side ? side_mask[s] : lane_mask[s])) continue;
++        item.data = make_result(2 * (q % 16) + side, 2 * (q / 16) + (k / 8) % 2, side ? 0 : ORDER_LIGHT, s,
++                                chance(50), random_distance(), order_tag);
++        item.beat = beat;
++        item.gap = 0;
++        if (side) order_side_items.push_back(item);
++        else order_lane_items.push_back(item);
++      end
++    end
++    return first_beat;
++  endfunction
++
++  // Sample 0 of every record first, then sample 1 and so on, so that no record is complete,
++  // and no release takes the lane's read slot, before the last samples
++  function automatic void sample_major(ref ray_item_t items [$]);
++    ray_item_t sorted [$];
++    for (int s = 0; s < 8; s++) foreach (items[k]) if (items[k].data[RES_SAMPLE +: 3] == 3'(s)) sorted.push_back(items[k]);
++    items = sorted;
++  endfunction
++
++  // Results of a tile taken after beat number first, in sample order
++  function automatic void launch_order_results(ref ray_item_t items [$], ref ray_item_t queue [$], input int first);
++    sample_major(items);
++    foreach (items[k]) begin
++      items[k].beat = first;
++      queue.push_back(items[k]);
++    end
++  endfunction
++
++  // Cycles at which the ports took the results of one tile for one lane
++  function automatic void lane_cycles(logic [5:0] tag, int slice, int light, ref int cycles [$]);
++    cycles.delete();
++    foreach (result_log[i]) begin
++      logic [39:0] data = result_log[i].data;
++      if (data[RES_TAG +: 6] == tag && data[RES_X +: 3] == 3'(slice) && data[RES_LIGHT +: 3] == 3'(light))
++        cycles.push_back(result_log[i].cycle);
++    end
++  endfunction
++
++  // Beats numbered first to last that the raster port took in cycles from to to
++  function automatic int beats_taken(int first, int last, int from, int to);
++    int count = 0;
++    for (int b = first; b <= last; b++) begin
++      if (beat_cycle_of.exists(b) && beat_cycle_of[b] >= from && beat_cycle_of[b] <= to) count++;
++    end
++    return count;
++  endfunction
++
++  // The longest wait between two beats that the raster port took in cycles from to to, and the
++  // cycle that ended it
++  function automatic int longest_gap(int first, int last, int from, int to, output int end_cycle);
++    int previous = -1;
++    int longest = 0;
++    end_cycle = -1;
++    for (int b = first; b <= last; b++) begin
++      if (!beat_cycle_of.exists(b) || beat_cycle_of[b] < from || beat_cycle_of[b] > to) continue;
++      if (previous >= 0 && beat_cycle_of[b] - previous > longest) begin
++        longest = beat_cycle_of[b] - previous;
++        end_cycle = beat_cycle_of[b];
++      end
++      previous = beat_cycle_of[b];
++    end
++    return longest;
++  endfunction
++
++  // One result a cycle on port 0 keeps one result in slice 0's lane. The stream's first
++  // declaration meets one and then two waiting and is written, which leaves three waiting, and
++  // every later declaration waits for the merges while the results last. The lane then holds
++  // the slice's four credits, one more quad fills the raster decoder's buffer, and the raster
++  // port has taken 2 x 6 = 12 beats of the stream when it stops. The results come in sample
++  // order, so that no release takes the read slot and empties E2 until the last ones
++  task automatic order_switch_case();
++    logic [5:0] lane_tag;
++    int first_beat;
++    int cycles [$];
++    int taken;
++    int gap;
++    int gap_end;
++
++    side_ports = 4'b1110;
++    first_beat = add_order_tile(2, 0, 255, 8'hFF, 8'h00);
++    lane_tag = order_tag;
++    launch_order_results(order_lane_items, ray_queue, beats_queued - 1);
++    result_log.delete();
++    log_results = 1;
++    while (beats_accepted < beats_queued) tick();
++    ticks(40);
++
++    first_beat = add_order_tile(4, 0, 7, 8'hFF, 8'hFF);
++    while (ray_queue.size() != 0 || res_valid != '0) tick();
++    ticks(60);
++    lane_cycles(lane_tag, 0, ORDER_LIGHT, cycles);
++    taken = beats_taken(first_beat, beats_queued - 1, 0, cycles[$] - 20);
++    gap = longest_gap(first_beat, beats_queued - 1, 0, cycle, gap_end);
++    if (cycles.size() != ORDER_RESULTS) fail($sformatf("%0d results of the lane taken, %0d sent", cycles.size(), ORDER_RESULTS));
++    if (taken != 12)
++      fail($sformatf("raster port took %0d beats while one result a cycle fed the lane, expected 12", taken));
++    if (gap < 40) fail($sformatf("raster port waited at most %0d cycles while one result a cycle fed the lane", gap));
++    $display("write order, one result a cycle: %0d beats taken, raster port waited %0d cycles, until %0d cycles after the last result",
++             taken, gap, gap_end - cycles[$]);
++    log_results = 0;
++  endtask
++
++  // Ports 0 and 1 flood slice 0's lane with 128 results of the previous tile while the next
++  // tile declares slice 0's column. The lane keeps three waiting and merges one result a
++  // cycle, so its declarations wait, the slice's credits run out and the raster port stalls
++  // until the flood ends. Ports 2 and 3 feed slice 1's lane 0 meanwhile
++  task automatic order_flood_case();
++    logic [5:0] flood_tag = order_tag;
++    int stream_first;
++    int cycles [$];
++    int side [$];
++    int gap;
++    int gap_end;
++
++    side_ports = 4'b1100;
++    launch_order_results(order_lane_items, ray_queue, beats_queued);
++    launch_order_results(order_side_items, side_queue, beats_queued);
++    stream_first = add_order_tile(4, 0, 7, 8'hFF, 8'h00);
++    result_log.delete();
++    log_results = 1;
++    while (ray_queue.size() != 0 || side_queue.size() != 0 || res_valid != '0) tick();
++    ticks(60);
++
++    lane_cycles(flood_tag, 0, ORDER_LIGHT, cycles);
++    lane_cycles(flood_tag, 1, 0, side);
++    gap = longest_gap(stream_first, beats_queued - 1, 0, cycle, gap_end);
++    if (cycles.size() != ORDER_RESULTS || side.size() != ORDER_RESULTS) begin
++      fail($sformatf("%0d and %0d results of the two lanes taken, %0d each sent", cycles.size(), side.size(), ORDER_RESULTS));
++    end else begin
++      if (cycles[$] - cycles[0] > ORDER_RESULTS + 8)
++        fail($sformatf("the flooded lane took %0d cycles for %0d results, so declarations went first",
++                       cycles[$] - cycles[0], ORDER_RESULTS));
++      if (side[$] - side[0] > ORDER_RESULTS + 8)
++        fail($sformatf("the lane beside took %0d cycles for %0d results", side[$] - side[0], ORDER_RESULTS));
++      if (gap < 80) fail($sformatf("raster port waited at most %0d cycles during the flood", gap));
++      if (gap_end < cycles[$] - 24 || gap_end > cycles[$] + 24)
++        fail($sformatf("raster port took beats again %0d cycles after the flood's last result", gap_end - cycles[$]));
++      $display("write order, flood: %0d results in %0d cycles, raster port waited %0d cycles, until %0d cycles after the last result",
++               ORDER_RESULTS, cycles[$] - cycles[0], gap, gap_end - cycles[$]);
++    end
++    log_results = 0;
++  endtask
++
++  // The same flood, with results of one stream quad that waits in the lane's declaration
++  // queue put among the flood's. Once one of them is at the head of the ingress queue, E0
++  // waits for its declaration, E1 and E2 empty, the queue fills to eight and the waiting
++  // declarations take the write port. The raster port goes on, and stalls again once the
++  // lane merges again with the queue full
++  task automatic order_full_queue_case();
++    ray_item_t flood_items [$];
++    logic [5:0] flood_tag = order_tag;
++    int stream_first;
++    int cycles [$];
++    int held [$];
++    int held_count;
++    int first_wait;
++    int second_wait;
++    int resume;
++    int end_cycle;
++
++    side_ports = 4'b1100;
++    launch_order_results(order_lane_items, flood_items, beats_queued);
++    stream_first = add_order_tile(4, 3, 3, 8'h0F, 8'h00);
++    held_count = order_lane_items.size();
++    foreach (flood_items[k]) begin
++      ray_queue.push_back(flood_items[k]);
++      if (k == 47) foreach (order_lane_items[j]) ray_queue.push_back(order_lane_items[j]);
++    end
++    result_log.delete();
++    log_results = 1;
++    while (ray_queue.size() != 0 || res_valid != '0) tick();
++    ticks(60);
++
++    lane_cycles(flood_tag, 0, ORDER_LIGHT, cycles);
++    lane_cycles(order_tag, 0, ORDER_LIGHT, held);
++    if (cycles.size() != ORDER_RESULTS || held.size() != held_count) begin
++      fail($sformatf("%0d flood and %0d waiting results taken, %0d and %0d sent", cycles.size(), held.size(),
++                     ORDER_RESULTS, held_count));
++    end else begin
++      first_wait = longest_gap(stream_first, beats_queued - 1, 0, held[0] + 40, resume);
++      second_wait = longest_gap(stream_first, beats_queued - 1, resume + 1, cycle, end_cycle);
++      if (first_wait < 20 || resume < held[0] || resume > held[0] + 40)
++        fail($sformatf("raster port waited %0d cycles and went on %0d cycles after the first result of a waiting quad",
++                       first_wait, resume - held[0]));
++      if (second_wait < 40 || end_cycle < cycles[$])
++        fail($sformatf("raster port waited %0d cycles once the lane merged again, until %0d cycles after the flood",
++                       second_wait, end_cycle - cycles[$]));
++      $display("write order, full queue: raster port waited %0d cycles, went on %0d cycles after the waiting quad's first result, waited %0d cycles again",
++               first_wait, resume - held[0], second_wait);
++    end
++    log_results = 0;
++    side_ports = '0;
++    drain();
++  endtask
++
++  // Review case S2. A tile fills slice 0's records of quad row 0 with results, and the tile two
++  // later in the same buffer declares quad rows 0 and 1 empty, but for 16 samples in the row 1
++  // pixels of quads 0 and 4 in lane ORDER_LIGHT. Their results reach the lane just as quad 8
++  // is declared, so that quad 8's empty declaration waits behind their merges while the flush
++  // has reached it and the release pointer stands at its row 0 word. A release before the
++  // record is written would flush the old record
++  task automatic order_empty_case();
++    logic [5:0] tag;
++    logic [7:0] masks [4][MASK_LIGHTS];
++    int launch;
++
++    void'(add_order_tile(1, 0, 255, 8'hFF, 8'h00));
++    foreach (order_lane_items[k]) ray_queue.push_back(order_lane_items[k]);
++    foreach (masks[p, l]) masks[p][l] = '0;
++    tag = new_tag(bench_next_buffer);
++    bench_next_buffer = 1 - bench_next_buffer;
++    tiles_generated++;
++    void'(push_quad(0, tag, 1'b1, masks, 0));
++    drain();
++
++    tag = new_tag(bench_next_buffer);
++    bench_next_buffer = 1 - bench_next_buffer;
++    tiles_generated++;
++    for (int q = 0; q < 32; q++) begin
++      foreach (masks[p, l]) masks[p][l] = '0;
++      if (q == 0 || q == 4) masks[2][ORDER_LIGHT] = 8'hFF;
++      launch = push_quad(q, tag, q == 31, masks, 0);
++      if (q == 7) begin
++        for (int k = 0; k < 16; k++)
++          push_result(make_result(8 * (k / 8), 1, ORDER_LIGHT, k % 8, 1'b1, random_distance(), tag), launch);
++      end
++    end
++    drain();
++  endtask
++
+   task automatic test_directed();
+     // Texture beats alone, in pairs and in runs, with gaps
+     tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
+@@ -2131,6 +2663,12 @@
+     set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 0, 64);
+     queue_tile();
+     drain();
++
++    // Write-port order of A1
++    order_switch_case();
++    order_flood_case();
++    order_full_queue_case();
++    order_empty_case();
+   endtask
+ 
+   // The design's own assertions hold only once the first reset has acted,
+@@ -2164,6 +2702,11 @@
+     cfg_abort_edge = 0;
+     reset_access_pending = 0;
+     reset_access_result = '0;
++    flushing_condition = 0;
++    offer_in_reset = 0;
++    quiet_edge = -1;
++    flag_label = 1000;
++    flag_reads = '{0, 0};
+     res_valid = '0;
+     foreach (res_data[p]) res_data[p] = '0;
+     rast_valid = 0;
+@@ -2208,6 +2751,11 @@
+     beats_accepted = 0;
+     last_raster_cycle = 0;
+     bench_next_buffer = 0;
++    raster_hold_until = 0;
++    log_results = 0;
++    side_ports = '0;
++    hold_last_flush = 0;
++    last_flush_cycle = -1;
+     ray_percent = 100;
+     last_launch_cycle = 0;
+     foreach (port_blocked[p]) begin
