@@ -51,7 +51,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 28,
+    "seconds": 35,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",

@@ -323,7 +323,7 @@ specification's "Spare cells" gives the counts after A1-1.
        about 48 cycles at a declaration every 12, covering 2,048 would take about 170 entries,
        and a tile takes 768 cycles at the raster port. Neither protocol model has two lanes
        sharing a declaration credit, so this rests on the argument until a bench run covers it.
-     - to be assigned
+     - Bench run ``directed`` (A1): the declaration queue fills, the raster port stalls and resumes, nothing is lost
    * - A1-11
      - An empty-mask declaration waits behind merges (case S2), or has written row 0 and
        waits for row 1.
@@ -332,7 +332,7 @@ specification's "Spare cells" gives the counts after A1-1.
        so an unwritten row is neither released as done nor as undeclared in an ended buffer.
        A written row 0 may be released while row 1 waits, and E0 waits on both rows until the
        entry retires.
-     - to be assigned
+     - Bench run ``directed`` (A1): an empty-mask declaration waits behind merges at the release pointer
    * - A1-12
      - Bit 6 at the ports and across resets: back-pressure inside a tile, the first tiles
        after reset, the decoder holding a tile's ending beat, the cycle after the last flush
@@ -347,7 +347,7 @@ specification's "Spare cells" gives the counts after A1-1.
        cfg reset alone clears it. The cell counts hold: five inverters for the order, and for
        bit 6 three gates for ``flushing_seen`` and its reset from QN and ``cfg_clk_en``, at
        most four for the bit with the clear and its reset, and one inverter to the read path.
-     - to be assigned
+     - Bench run ``axi`` (A1): bit 6 set, cleared, set against clear, one-cycle conditions and each reset alone
    * - A1-13
      - The eight-cycle bound and the throughput target of 4,096 cycles a tile under the A1
        order.

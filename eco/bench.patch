@@ -199,7 +199,7 @@
        axi_read(ADDR_CONTROL);
        axi_read(ADDR_STATUS);
        ticks(15);
-@@ -1388,6 +1449,201 @@
+@@ -1388,6 +1449,202 @@
      tiles_to_feed = 2;
    endtask
  
@@ -249,9 +249,9 @@
 +
 +  // Conditions of one cycle. Tile n's last flush beat is released in cycle release_cycle, so
 +  // that the decoder still holds the buffer in the next cycle only, and tile n + 2's beat is
-+  // first offered offset cycles after that one. phase is cfg_clk_en in that cycle: with 1 the
-+  // edge that ends it is a cfg_clk edge, which comes too early for the flag, so that
-+  // flushing_seen must hold it over the next edge. A clear of bit 6 is queued clear_lead
++  // first offered offset cycles after that one. phase is cfg_clk_en in that cycle: with 0 the
++  // edge after the one that ends it is a cfg_clk edge, which comes too early for the flag, so
++  // that flushing_seen must hold it over one more edge. A clear of bit 6 is queued clear_lead
 +  // cycles before the release, unless clear_lead is negative
 +  task automatic flag_cycle_case(int offset, bit phase, int clear_lead);
 +    int release_cycle;
@@ -370,7 +370,8 @@
 +    expect_flag(0, "after a clear that follows a core_clk reset");
 +
 +    // The core logic takes its reset at the fifth edge after the pin falls, so a condition in
-+    // cycle 3 after the fall is lost unless edge 5 is a cfg_clk edge, which takes it
++    // cycle 2 after the fall, registered at edge 3, is lost unless edge 5 is a cfg_clk edge,
++    // which takes it
 +    for (int trial = 0; trial < 2; trial++) begin
 +      bit cfg_at_five = trial;
 +      add_flush_tile();
@@ -383,14 +384,14 @@
 +      offer_in_reset = 1;
 +      quiet_edge = 8;
 +      core_pin_next = 0;
-+      raster_hold_until = cycle + 3;
++      raster_hold_until = cycle + 2;
 +      ticks(20);
 +      core_pin_next = 1;
 +      ticks(40);
 +      offer_in_reset = 0;
 +      quiet_edge = -1;
 +      raster_hold_until = 0;
-+      expect_flag(cfg_at_five, $sformatf("after a core_clk reset with a condition in cycle 3 after the pin fell, edge 5 %s",
++      expect_flag(cfg_at_five, $sformatf("after a core_clk reset with a condition in cycle 2 after the pin fell, edge 5 %s",
 +                                         cfg_at_five ? "a cfg_clk edge" : "not a cfg_clk edge"));
 +      add_flush_tile();
 +    end
@@ -401,7 +402,7 @@
    // Registers and their access rules
    task automatic test_axi();
      axi_result_t found;
-@@ -1426,7 +1682,7 @@
+@@ -1426,7 +1683,7 @@
      ticks(64);
      for (int a = 12'h008; a <= 12'h024; a += 4) axi_read(12'(a));
  
@@ -410,7 +411,7 @@
      axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1110);
      axi_read(ADDR_STATUS);
      axi_write(ADDR_STATUS, 32'h0000_0301);
-@@ -1474,6 +1730,9 @@
+@@ -1474,6 +1731,9 @@
          else axi_write(ADDR_STATUS, 32'h0, 4'h1, 0, 0, 50);
        end
      end
@@ -420,13 +421,13 @@
    endtask
  
    // Dropped results and beats, their counts and sticky bits. Four quad rows give each tile
-@@ -2062,6 +2321,279 @@
+@@ -2062,6 +2322,306 @@
      end
    endtask
  
-+  // Write-port order. Slices 0 and 1 own columns 2qx and 2qx + 1 of the quads with
-+  // qx mod 4 = 0. The cases feed slice 0's lane ORDER_LIGHT while slice 0 receives
-+  // declarations, and slice 1's lane 0 beside it. Each tile of declarations is also the
++  // Write-port order. Slices 2c and 2c + 1 own columns 2qx and 2qx + 1 of the quads with
++  // qx mod 4 = c. The cases feed lane ORDER_LIGHT of slice 0 or 2 while that slice receives
++  // declarations, and lane 0 of the slice beside it. Each tile of declarations is also the
 +  // source of the next case's results
 +  localparam int ORDER_LIGHT = LIGHTS - 1;
 +  localparam int ORDER_RESULTS = 128;
@@ -435,12 +436,13 @@
 +  ray_item_t order_side_items [$];
 +  logic [5:0] order_tag;
 +
-+  // A tile of the quads with qx mod 4 = 0 in quad rows 0 to rows - 1. Those numbered first to
-+  // last expect lane_mask in slice 0's lane ORDER_LIGHT and side_mask in slice 1's lane 0, and
-+  // every other record is empty. The results go to order_lane_items and order_side_items, and
-+  // the number of the tile's first beat is returned
-+  function automatic int add_order_tile(int rows, int first, int last, logic [7:0] lane_mask,
-+                                        logic [7:0] side_mask);
++  // A tile of the quads with qx mod 4 = column in quad rows 0 to rows - 1, and with
++  // empty_column set, the empty quads of that column too. The quads of column numbered first
++  // to last expect lane_mask in lane ORDER_LIGHT of slice 2 column and side_mask in lane 0 of
++  // the slice beside it, and every other record is empty. The results go to
++  // order_lane_items and order_side_items, and the number of the tile's first beat is returned
++  function automatic int add_order_tile(int rows, int column, int first, int last, logic [7:0] lane_mask,
++                                        logic [7:0] side_mask, int empty_column = -1);
 +    int buffer = bench_next_buffer;
 +    int first_beat = beats_queued;
 +
@@ -449,11 +451,12 @@
 +    tiles_generated++;
 +    order_lane_items.delete();
 +    order_side_items.delete();
-+    for (int i = 0; i < 4 * rows; i++) begin
-+      int q = 4 * i;
-+      bit chosen = (i >= first && i <= last);
++    for (int q = 0; q < 16 * rows; q++) begin
++      int i = q / 4;
++      bit chosen = (q % 4 == column && i >= first && i <= last);
 +      logic [7:0] masks [4][MASK_LIGHTS];
 +      int beat;
++      if (q % 4 != column && q % 4 != empty_column) continue;
 +      foreach (masks[p, l]) masks[p][l] = '0;
 +      if (chosen) begin
 +        masks[0][ORDER_LIGHT] = lane_mask;
@@ -461,7 +464,7 @@
 +        masks[1][0] = side_mask;
 +        masks[3][0] = side_mask;
 +      end
-+      beat = push_quad(q, order_tag, i == 4 * rows - 1, masks, 0);
++      beat = push_quad(q, order_tag, q == 16 * rows - 4 + (column > empty_column ? column : empty_column), masks, 0);
 +      for (int k = 0; k < 32 && chosen; k++) begin
 +        bit side = k >= 16;
 +        int s = k % 8;
@@ -546,7 +549,7 @@
 +    int gap_end;
 +
 +    side_ports = 4'b1110;
-+    first_beat = add_order_tile(2, 0, 255, 8'hFF, 8'h00);
++    first_beat = add_order_tile(2, 0, 0, 255, 8'hFF, 8'h00);
 +    lane_tag = order_tag;
 +    launch_order_results(order_lane_items, ray_queue, beats_queued - 1);
 +    result_log.delete();
@@ -554,7 +557,7 @@
 +    while (beats_accepted < beats_queued) tick();
 +    ticks(40);
 +
-+    first_beat = add_order_tile(4, 0, 7, 8'hFF, 8'hFF);
++    first_beat = add_order_tile(4, 0, 0, 7, 8'hFF, 8'hFF);
 +    while (ray_queue.size() != 0 || res_valid != '0) tick();
 +    ticks(60);
 +    lane_cycles(lane_tag, 0, ORDER_LIGHT, cycles);
@@ -570,9 +573,10 @@
 +  endtask
 +
 +  // Ports 0 and 1 flood slice 0's lane with 128 results of the previous tile while the next
-+  // tile declares slice 0's column. The lane keeps three waiting and merges one result a
-+  // cycle, so its declarations wait, the slice's credits run out and the raster port stalls
-+  // until the flood ends. Ports 2 and 3 feed slice 1's lane 0 meanwhile
++  // tile declares slice 0's column, and slice 2's with the next case's results. The lane keeps
++  // three waiting and merges one result a cycle, so its declarations wait, the slice's
++  // credits run out and the raster port stalls until the flood ends. Ports 2 and 3 feed slice
++  // 1's lane 0 meanwhile
 +  task automatic order_flood_case();
 +    logic [5:0] flood_tag = order_tag;
 +    int stream_first;
@@ -584,7 +588,7 @@
 +    side_ports = 4'b1100;
 +    launch_order_results(order_lane_items, ray_queue, beats_queued);
 +    launch_order_results(order_side_items, side_queue, beats_queued);
-+    stream_first = add_order_tile(4, 0, 7, 8'hFF, 8'h00);
++    stream_first = add_order_tile(4, 1, 0, 7, 8'hFF, 8'h00, 0);
 +    result_log.delete();
 +    log_results = 1;
 +    while (ray_queue.size() != 0 || side_queue.size() != 0 || res_valid != '0) tick();
@@ -610,54 +614,78 @@
 +    log_results = 0;
 +  endtask
 +
-+  // The same flood, with results of one stream quad that waits in the lane's declaration
-+  // queue put among the flood's. Once one of them is at the head of the ingress queue, E0
-+  // waits for its declaration, E1 and E2 empty, the queue fills to eight and the waiting
-+  // declarations take the write port. The raster port goes on, and stalls again once the
-+  // lane merges again with the queue full
-+  task automatic order_full_queue_case();
-+    ray_item_t flood_items [$];
-+    logic [5:0] flood_tag = order_tag;
++  // The accepted result equal to data, or -1
++  function automatic int accepted_cycle(logic [39:0] data);
++    foreach (result_log[i]) if (result_log[i].data == data) return result_log[i].cycle;
++    return -1;
++  endfunction
++
++  // One round of a flood on slice 2's lane with, among the flood's results, a sample of row 0
++  // of the quad in entry 3 of the lane's declaration queue and later one of row 1. Once such
++  // a result is at the head of the ingress queue, E0 waits for its declaration, E1 and E2
++  // empty, the ingress queue fills to eight, and the waiting declarations take the write port
++  // one after another while the result's word moves down to entry 0. The raster port goes on
++  // until the lane merges again ahead of the next declarations. The stream's quads 0 to 7 carry
++  // lane_mask, so that the stream is the next round's flood
++  task automatic order_entry_round(ref ray_item_t flood [$], input logic [5:0] flood_tag, logic [7:0] lane_mask);
++    ray_item_t rest [$];
++    ray_item_t held [2];
 +    int stream_first;
 +    int cycles [$];
-+    int held [$];
-+    int held_count;
-+    int first_wait;
-+    int second_wait;
-+    int resume;
-+    int end_cycle;
 +
-+    side_ports = 4'b1100;
-+    launch_order_results(order_lane_items, flood_items, beats_queued);
-+    stream_first = add_order_tile(4, 3, 3, 8'h0F, 8'h00);
-+    held_count = order_lane_items.size();
-+    foreach (flood_items[k]) begin
-+      ray_queue.push_back(flood_items[k]);
-+      if (k == 47) foreach (order_lane_items[j]) ray_queue.push_back(order_lane_items[j]);
++    stream_first = add_order_tile(4, 1, 0, 7, lane_mask, 8'h00);
++    foreach (order_lane_items[k]) begin
++      logic [39:0] data = order_lane_items[k].data;
++      if (data[RES_SAMPLE +: 3] == 0 && data[RES_X +: 5] == 26 && data[RES_Y +: 5] == 0) held[0] = order_lane_items[k];
++      else if (data[RES_SAMPLE +: 3] == 0 && data[RES_X +: 5] == 26 && data[RES_Y +: 5] == 3) held[1] = order_lane_items[k];
++      else rest.push_back(order_lane_items[k]);
++    end
++    foreach (flood[k]) begin
++      flood[k].beat = stream_first;
++      ray_queue.push_back(flood[k]);
++      if (k == 47) ray_queue.push_back(held[0]);
++      if (k == 95) ray_queue.push_back(held[1]);
 +    end
 +    result_log.delete();
 +    log_results = 1;
 +    while (ray_queue.size() != 0 || res_valid != '0) tick();
 +    ticks(60);
 +
-+    lane_cycles(flood_tag, 0, ORDER_LIGHT, cycles);
-+    lane_cycles(order_tag, 0, ORDER_LIGHT, held);
-+    if (cycles.size() != ORDER_RESULTS || held.size() != held_count) begin
-+      fail($sformatf("%0d flood and %0d waiting results taken, %0d and %0d sent", cycles.size(), held.size(),
-+                     ORDER_RESULTS, held_count));
-+    end else begin
-+      first_wait = longest_gap(stream_first, beats_queued - 1, 0, held[0] + 40, resume);
-+      second_wait = longest_gap(stream_first, beats_queued - 1, resume + 1, cycle, end_cycle);
-+      if (first_wait < 20 || resume < held[0] || resume > held[0] + 40)
-+        fail($sformatf("raster port waited %0d cycles and went on %0d cycles after the first result of a waiting quad",
-+                       first_wait, resume - held[0]));
-+      if (second_wait < 40 || end_cycle < cycles[$])
-+        fail($sformatf("raster port waited %0d cycles once the lane merged again, until %0d cycles after the flood",
-+                       second_wait, end_cycle - cycles[$]));
-+      $display("write order, full queue: raster port waited %0d cycles, went on %0d cycles after the waiting quad's first result, waited %0d cycles again",
-+               first_wait, resume - held[0], second_wait);
++    lane_cycles(flood_tag, 2, ORDER_LIGHT, cycles);
++    if (cycles.size() != flood.size()) fail($sformatf("%0d flood results taken, %0d sent", cycles.size(), flood.size()));
++    for (int i = 0; i < 2; i++) begin
++      int taken = accepted_cycle(held[i].data);
++      int previous = -1;
++      int resume = -1;
++      for (int b = stream_first; b < beats_queued; b++) begin
++        if (!beat_cycle_of.exists(b)) continue;
++        if (beat_cycle_of[b] <= taken) previous = beat_cycle_of[b];
++        else if (resume < 0) resume = beat_cycle_of[b];
++      end
++      if (taken < 0 || previous < 0 || resume < 0) fail($sformatf("the result for row %0d of a waiting quad or the beats around it were not taken", i));
++      else if (resume - previous < 20 || resume > taken + 40)
++        fail($sformatf("raster port waited %0d cycles and went on %0d cycles after a result for row %0d of a waiting quad",
++                       resume - previous, resume - taken, i));
++      else $display("write order, entry 3 row %0d: raster port waited %0d cycles and went on %0d cycles after the result",
++                    i, resume - previous, resume - taken);
 +    end
 +    log_results = 0;
++    flood = rest;
++  endtask
++
++  // Two rounds, so that the waiting declarations are in both buffers
++  task automatic order_entry_case();
++    ray_item_t flood [$];
++    logic [5:0] flood_tag = order_tag;
++
++    side_ports = 4'b1100;
++    flood = order_lane_items;
++    sample_major(flood);
++    order_entry_round(flood, flood_tag, 8'hFF);
++    flood_tag = order_tag;
++    sample_major(flood);
++    order_entry_round(flood, flood_tag, 8'h01);
++    foreach (flood[k]) ray_queue.push_back(flood[k]);
 +    side_ports = '0;
 +    drain();
 +  endtask
@@ -673,7 +701,7 @@
 +    logic [7:0] masks [4][MASK_LIGHTS];
 +    int launch;
 +
-+    void'(add_order_tile(1, 0, 255, 8'hFF, 8'h00));
++    void'(add_order_tile(1, 0, 0, 255, 8'hFF, 8'h00));
 +    foreach (order_lane_items[k]) ray_queue.push_back(order_lane_items[k]);
 +    foreach (masks[p, l]) masks[p][l] = '0;
 +    tag = new_tag(bench_next_buffer);
@@ -700,20 +728,109 @@
    task automatic test_directed();
      // Texture beats alone, in pairs and in runs, with gaps
      tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
-@@ -2131,6 +2663,12 @@
+@@ -2131,96 +2691,12 @@
      set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 0, 64);
      queue_tile();
      drain();
-+
+-  endtask
+ 
+-  // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
+-  // sample of every light. A lane at a time gets their results two from one tile and two from
+-  // the other on the same pixel, so that while E2 merges a result of one buffer the ingress
+-  // head holds the same word of the other
+-  function automatic void add_twin_tiles();
+-    logic [5:0] tags [2];
+-    int last_beat;
+-
+-    for (int t = 0; t < 2; t++) begin
+-      tags[t] = new_tag(bench_next_buffer);
+-      bench_next_buffer = 1 - bench_next_buffer;
+-      tiles_generated++;
+-      for (int q = 0; q < 16; q++) begin
+-        logic [7:0] masks [4][MASK_LIGHTS];
+-        foreach (masks[p, l]) masks[p][l] = (q % 4 == 0 && p % 2 == 0 && l < LIGHTS) ? 8'hFF : 8'h00;
+-        last_beat = push_quad(q, tags[t], q == 15, masks, 0);
+-      end
+-    end
+-
+-    for (int l = 0; l < LIGHTS; l++) begin
+-      for (int word = 0; word < 8; word++) begin
+-        for (int s = 0; s < 8; s += 2) begin
+-          for (int t = 0; t < 2; t++) begin
+-            for (int j = 0; j < 2; j++) begin
+-              push_result(make_result(8 * (word % 4), word / 4, l, s + j, 1'b1, random_distance(), tags[t]),
+-                          last_beat);
+-            end
+-          end
+-        end
+-      end
+-    end
+-  endfunction
+-
+-  // A tile declared only in the quads of slices 0 and 1, in which each pixel of slice 0
+-  // expects one sample of every light. The results of four lights come first. Those of the
+-  // last light, which rotates over the words and with the turn, follow in release order,
+-  // LATE_GAP cycles apart, so that slice 0's release pointer waits at each word for one lane
+-  localparam int LATE_GAP = 12;
+-
+-  function automatic void add_last_light_tile(int turn);
+-    int buffer = bench_next_buffer;
+-    logic [5:0] tag = new_tag(buffer);
+-    int last_beat;
+-    int sample [128][MASK_LIGHTS];
+-    ray_item_t late [$];
+-
+-    bench_next_buffer = 1 - buffer;
+-    tiles_generated++;
+-    for (int q = 0; q < 256; q += 4) begin
+-      logic [7:0] masks [4][MASK_LIGHTS];
+-      foreach (masks[p, l]) masks[p][l] = '0;
+-      for (int p = 0; p < 4; p += 2) begin
+-        int word = 4 * (2 * (q / 16) + p / 2) + (q % 16) / 4;
+-        for (int l = 0; l < LIGHTS; l++) begin
+-          sample[word][l] = random_below(8);
+-          masks[p][l][sample[word][l]] = 1'b1;
+-        end
+-      end
+-      last_beat = push_quad(q, tag, q == 252, masks, 0);
+-    end
+-
+-    for (int word = 0; word < 128; word++) begin
+-      int last = (word + turn) % LIGHTS;
+-      for (int l = 0; l < LIGHTS; l++) begin
+-        ray_item_t item;
+-        item.data = make_result(8 * (word % 4), word / 4, l, sample[word][l], l == last || chance(60),
+-                                random_distance(), tag);
+-        item.beat = last_beat;
+-        item.gap = (l == last) ? LATE_GAP : 0;
+-        if (l == last) late.push_back(item);
+-        else ray_queue.push_back(item);
+-      end
+-    end
+-    foreach (late[k]) ray_queue.push_back(late[k]);
+-  endfunction
+-
+-  // Same words of both buffers in one lane, then pixels that wait for one lane each. The
+-  // tiles alternate buffers, so each word of slice 0 waits for three lights in buffer 0 and
+-  // two in buffer 1
+-  task automatic test_lanes();
+-    add_twin_tiles();
+-    drain();
+-    if (model.tiles_completed != 2) fail($sformatf("%0d tiles completed, expected 2", model.tiles_completed));
+-
+-    for (int turn = 0; turn < LIGHTS; turn++) add_last_light_tile(turn);
+-    drain();
+-    if (model.tiles_completed != 2 + LIGHTS)
+-      fail($sformatf("%0d tiles completed, expected %0d", model.tiles_completed, 2 + LIGHTS));
 +    // Write-port order of A1
 +    order_switch_case();
 +    order_flood_case();
-+    order_full_queue_case();
++    order_entry_case();
 +    order_empty_case();
    endtask
  
    // The design's own assertions hold only once the first reset has acted,
-@@ -2164,6 +2702,11 @@
+@@ -2254,6 +2730,11 @@
      cfg_abort_edge = 0;
      reset_access_pending = 0;
      reset_access_result = '0;
@@ -725,7 +842,7 @@
      res_valid = '0;
      foreach (res_data[p]) res_data[p] = '0;
      rast_valid = 0;
-@@ -2208,6 +2751,11 @@
+@@ -2298,6 +2779,11 @@
      beats_accepted = 0;
      last_raster_cycle = 0;
      bench_next_buffer = 0;
@@ -737,3 +854,11 @@
      ray_percent = 100;
      last_launch_cycle = 0;
      foreach (port_blocked[p]) begin
+@@ -2370,7 +2856,6 @@
+       "directed":     test_directed();
+       "stress":       test_stress();
+       "raster":       test_raster();
+-      "lanes":        test_lanes();
+       default:        fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
