@@ -322,3 +322,63 @@ run. Runs that stopped before extraction were not timed.
      - 0
      - 0
      - 144,530, 75.4%
+   * - slice5-route-5 (``route-overflow-1.rst``)
+     - 2026-12-23
+     - 08a24bb
+     - final
+     - 19.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 12,849, 61.8%
+   * - top5-route-4 (``route-overflow-1.rst``)
+     - 2026-12-23
+     - 08a24bb
+     - final
+     - 2.4
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 144,530, 75.5%
+   * - top5-route-5 (sign-off slack and electrical, ``signoff9-1.rst``)
+     - 2026-12-23
+     - bee77b3
+     - final
+     - 2.5 (flow); sign-off slack 36 of 36 passed
+     - 0
+     - 18.5
+     - 0
+     - 0
+     - 144,530, 75.5%
+   * - slice-signoff-9146779 (``signoff9-1.rst``)
+     - 2026-12-23
+     - 9146779
+     - sign-off (failed: coverage build)
+     - 24.6
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - eco-slice-1 (``eco-slice-1.rst``)
+     - 2026-12-23
+     - 20d0632 (A1 on the slice of 08a24bb)
+     - ECO
+     - -150.0
+     - -40,256
+     - 24.8 at SS, 9.0 at FF
+     - not run (incremental route)
+     - 0
+     - 12,849, 61.8%
+   * - eco-top-1 (``eco-top-1.rst``)
+     - 2026-12-23
+     - 20d0632 (A1 on the top of bee77b3)
+     - ECO
+     - 2.5
+     - 0
+     - 18.5 at FF
+     - not run (incremental route)
+     - 0
+     - 144,530, 75.5%

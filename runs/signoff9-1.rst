@@ -44,3 +44,14 @@ plain bench build of the same run passed. It is listed as a fault of the tool
 chain in ``signoff/pending`` and was not worked round in this session. The
 top's slack and electrical checks, which its 8eabfde preview failed (80 scan
 enables at 345 ps, and -3.1 ps on a raster input), pass on the layout of bee77b3.
+
+The top's slack and electrical checks on the layout of bee77b3 (``signoff run
+signoff/hac_top.toml --only slack,electrical``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 216 s
+   PASS  slack        36 of 36 items passed, 217 s
+
+The pictures in ``doc/images`` are of these layouts: the slice of 08a24bb (its
+layout is unchanged since) and the top of bee77b3.
