@@ -20,6 +20,7 @@
     "rtl/hac_sync.sv",
     "rtl/hac_texture_stage.sv",
     "rtl/hac_tie_low.sv",
+    "rtl/hac_hold_low.sv",
     "rtl/hac_tile_ram.sv",
     "rtl/hac_top.sv"
   ],

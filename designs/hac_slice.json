@@ -7,6 +7,7 @@
     "rtl/hac_lane_queue.sv",
     "rtl/hac_decl_queue.sv",
     "rtl/hac_tie_low.sv",
+    "rtl/hac_hold_low.sv",
     "rtl/hac_merge_lane.sv",
     "rtl/hac_scoreboard.sv",
     "rtl/hac_reducer.sv",

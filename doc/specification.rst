@@ -403,6 +403,15 @@ to ``rtl/`` needs a reason from a report, a review case or a failing test, and i
        logic, and no set of its readers could be moved to a new grant in metal. The provision
        nets also lost their names in three of five lanes in layout, so the layout now keeps the
        tie cells and the two top-level nets as they are
+   * - The write-port provision gates ``three_waiting`` (the lane queue's ``entry_valid[2]``)
+       with a register that holds 0 (``hac_hold_low``, a kit flop whose D is tied low), in
+       place of the tie on ``merge_first``
+     - A1's change on the tie provision missed setup at SS by 150 ps at 1,063 endpoints
+       (eco-slice-1). With the tie, the timer took the grant logic behind it as constant, so
+       no path from E2's request or ``entry_valid[2]`` through ``decl_grant`` was timed or
+       repaired in A0. A register's output is no constant, so A0's synthesis and repair now
+       build and time that logic, and A1 moves the register's loads onto the QN of
+       ``entry_valid[2]``
 
 Revision A1
 -----------
@@ -460,13 +469,14 @@ Nothing else in the lane changes. E1 and E2 take every write to their word into 
 whichever request has the slot, and the lane-pipeline model checks both orders (Protocol
 models). E0 still waits while any entry of the declaration queue covers its word.
 
-The grant's timing is new. A0 was timed with ``merge_first`` at a constant 0, so
-``decl_grant`` followed the declaration queue's request, a register output. In A1 the grant
-depends on whether E2 writes, which the drop checks decide inside the one-cycle merge loop, and
-``entry_valid[2]`` reaches it through a spare inverter. The grant selects the macro's write
-address and data, shifts the declaration queue and sets done bits. The measure of these paths
-is the timing of the slice's ECO at SS with 5% OCV, and the worst slack through ``decl_grant``
-will come from the A1 sign-off run, which has not been made yet.
+The grant's timing is A0's. In A0 ``merge_first`` is ``three_waiting`` gated by a register
+that holds 0, and no tie, so the timer treats the gate's inputs as switching and A0's
+synthesis and repair time every path from E2's request and from ``entry_valid[2]`` through
+``decl_grant``, although the register keeps them from changing the function. A1 moves the
+register's functional loads onto the QN of ``entry_valid[2]``'s own register, whose output
+already reaches the same gate, so A1's paths are A0's with the register's wire replaced by a
+branch of ``entry_valid[2]``'s net. The slice's ECO run gives the slack of both revisions at
+SS and FF.
 
 Declaration queue in A1
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -727,11 +737,14 @@ netlist made with the floorplan of 3abecf2, and the slice's ties in A0's routed 
      - Level
      - Kept by
      - In A0's routed netlist
-   * - The tie ``u_merge_first`` on each lane's ``merge_first``, and ``decl_grant`` as a net of
-       its own
+   * - The register ``u_merge_first.u_flop`` in each lane, whose D is tied low and whose QN
+       gates ``three_waiting`` into ``merge_first``, and ``decl_grant`` as a net of its own
      - Slice
-     - A ``dont_touch`` tie in the RTL, and the slice's layout keeping the tie cells
-     - Five ties, one a lane
+     - Kit cells instantiated ``dont_touch`` in the RTL (``hac_hold_low``). The slice's
+       floorplan keeps the tie on the register's D, and the scan swap gives the register its
+       scan twin as any other
+     - Five registers, one a lane, each with one functional load (an OAI21 of the grant)
+       beside its scan link
    * - ``u_config.status_write``, the ``STATUS`` write strobe
      - Top
      - ``keep`` in the RTL, and ``dont_touch`` on the net in the top's floorplan
@@ -778,10 +791,9 @@ A0's routed netlists. The ECO run gives the cells used.
      - Count
    * - Write-port order
      - Slice
-     - One inverter a lane. It drives the net that the lane's ``u_merge_first`` tie drove
-       from the QN of the lane queue's ``entry_valid[2]`` flop, because every load of that
-       flop takes its QN and no true copy of the bit exists
-     - 5
+     - None. The functional loads of each lane's ``u_merge_first.u_flop`` QN move to the QN of
+       the lane queue's ``entry_valid[2]`` register, which has the same polarity
+     - 0
    * - ``STATUS`` bit 6, flops
      - Top
      - Scan flops for ``target_flushing_q`` on a ``core_clk`` leaf beside the decoder, and for

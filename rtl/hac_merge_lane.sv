@@ -11,8 +11,9 @@ module hac_merge_lane
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // Ingress queue head
+  // Ingress queue head, and three or more results waiting
   input  logic                  head_valid,
+  input  logic                  three_waiting,
   input  logic [TAG_BITS-1:0]   head_tag,
   input  logic [ADDR_BITS-1:0]  head_word,
   input  logic [2:0]            head_sample,
@@ -129,16 +130,23 @@ module hac_merge_lane
   assign duplicate = (e2_sample & e2_received) != '0;
   assign e2_drop = e2_valid && (tag_stale || !e2_declared || unexpected || duplicate);
 
-  // Write-port grant: declarations first. merge_first reads a tie cell, so
-  // that a metal-only change can give E2 the port first, while entry 2 of the
-  // ingress queue is valid, by moving that one net. It also keeps decl_grant
-  // a net of its own: equal to decl_request, synthesis would fold the grant
-  // into the declaration queue's request and leave nothing to rewire.
+  // Write-port grant: declarations first. merge_first is three_waiting
+  // gated by a register that holds 0, so that a metal-only change can give E2
+  // the port first while three or more results wait, by moving the register's
+  // loads onto three_waiting's register. Behind a register, and not a tie
+  // cell, the grant logic that E2's request and three_waiting drive is built
+  // and timed in this revision too. It also keeps decl_grant a net of its
+  // own: equal to decl_request, synthesis would fold the grant into the
+  // declaration queue's request and leave nothing to rewire.
   logic merge_first;
+  logic merge_first_enable;
 
-  hac_tie_low u_merge_first (
-    .low (merge_first)
+  hac_hold_low u_merge_first (
+    .clk (clk),
+    .low (merge_first_enable)
   );
+
+  assign merge_first = three_waiting && merge_first_enable;
 
   (* keep *) logic merge_request;
   (* keep *) logic merge_grant;

@@ -292,6 +292,7 @@ module hac_slice
       .clk             (core_clk),
       .rst_n           (rst_n),
       .head_valid      (entry_valid[0]),
+      .three_waiting   (entry_valid[2]),
       .head_tag        (head[ENTRY_TAG +: TAG_BITS]),
       .head_word       (head[ENTRY_WORD +: ADDR_BITS]),
       .head_sample     (head[ENTRY_SAMPLE +: 3]),

@@ -24,3 +24,15 @@ module TIELOx1_ASAP7_75t_R (
   assign L = 1'b0;
 
 endmodule
+
+module DFFHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= !D;
+  end
+
+endmodule

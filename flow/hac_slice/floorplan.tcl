@@ -22,10 +22,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # input (the macros' write masks) gets a tie cell of its own.
 remove_buffers
 
-# The write-port provision ties stay one net each, as synthesized, so that
-# the metal-only revision has a single net a lane to move
+# The write-port provision's tie stays on its register's D alone, as
+# synthesized. The scan swap below gives the register its scan twin.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match "*u_merge_first.u_cell" [$inst getName]]} {
+  if {[string match "*u_merge_first.u_tie" [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
