@@ -129,33 +129,32 @@
  // covers the old data that the RAM returns for a read at the edge of a write.
  module hac_merge_lane
    import hac_pkg::*;
-@@ -11,8 +12,9 @@
-   input  logic                  clk,
-   input  logic                  rst_n,
- 
--  // Ingress queue head
-+  // Ingress queue head, and three or more results waiting
-   input  logic                  head_valid,
-+  input  logic                  three_waiting,
-   input  logic [TAG_BITS-1:0]   head_tag,
-   input  logic [ADDR_BITS-1:0]  head_word,
-   input  logic [2:0]            head_sample,
-@@ -129,23 +131,13 @@
+@@ -130,30 +131,20 @@
    assign duplicate = (e2_sample & e2_received) != '0;
    assign e2_drop = e2_valid && (tag_stale || !e2_declared || unexpected || duplicate);
  
--  // Write-port grant: declarations first. merge_first reads a tie cell, so
--  // that a metal-only change can give E2 the port first, while entry 2 of the
--  // ingress queue is valid, by moving that one net. It also keeps decl_grant
--  // a net of its own: equal to decl_request, synthesis would fold the grant
--  // into the declaration queue's request and leave nothing to rewire.
+-  // Write-port grant: declarations first. merge_first is three_waiting
+-  // gated by a register that holds 0, so that a metal-only change can give E2
+-  // the port first while three or more results wait, by moving the register's
+-  // loads onto three_waiting's register. Behind a register, and not a tie
+-  // cell, the grant logic that E2's request and three_waiting drive is built
+-  // and timed in this revision too. It also keeps decl_grant a net of its
+-  // own: equal to decl_request, synthesis would fold the grant into the
+-  // declaration queue's request and leave nothing to rewire.
 -  logic merge_first;
+-  logic merge_first_enable;
 -
--  hac_tie_low u_merge_first (
--    .low (merge_first)
--  );
++  // Write-port grant: E2 first while three or more results wait. The
++  // register that gated three_waiting in A0 still holds 0, and drives
++  // nothing but the scan chain.
+   hac_hold_low u_merge_first (
+     .clk (clk),
+-    .low (merge_first_enable)
++    .low ()
+   );
+ 
+-  assign merge_first = three_waiting && merge_first_enable;
 -
-+  // Write-port grant: E2 first while three or more results wait
    (* keep *) logic merge_request;
    (* keep *) logic merge_grant;
  
@@ -167,7 +166,7 @@
  
    // Holds
    logic e2_advance;
-@@ -351,6 +343,7 @@
+@@ -359,6 +350,7 @@
  
  `ifndef SYNTHESIS
    // An unimpeded head is read at once, and written or dropped two edges later
@@ -175,7 +174,7 @@
    logic unimpeded;
  
    assign unimpeded = head_valid && !e1_valid && !e2_valid && !decl_request && !release_read;
-@@ -359,7 +352,14 @@
+@@ -367,7 +359,14 @@
      unimpeded |-> head_pop);
  
    assert property (@(posedge clk) disable iff (!rst_n)
@@ -237,16 +236,6 @@
    assert property (@(posedge clk) rast_ready === 1'b1 |-> reset === 1'b0);
  
  endmodule
---- a/rtl/hac_slice.sv
-+++ b/rtl/hac_slice.sv
-@@ -292,6 +292,7 @@
-       .clk             (core_clk),
-       .rst_n           (rst_n),
-       .head_valid      (entry_valid[0]),
-+      .three_waiting   (entry_valid[2]),
-       .head_tag        (head[ENTRY_TAG +: TAG_BITS]),
-       .head_word       (head[ENTRY_WORD +: ADDR_BITS]),
-       .head_sample     (head[ENTRY_SAMPLE +: 3]),
 --- a/rtl/hac_tie_low.sv
 +++ /dev/null
 @@ -1,10 +0,0 @@

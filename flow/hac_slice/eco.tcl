@@ -14,33 +14,47 @@ remove_fillers
 global_route -start_incremental
 
 # Write-port order
-# Each lane's merge_first net leaves its tie for a spare inverter on the QN of
-# entry 2 of the lane's ingress queue. The flops keep the RTL's polarity, so
-# the inverter gives entry_valid[2]. The tie stays in place, unconnected.
-set lane_ties [lmap inst [[block] getInsts] {
-  expr {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_merge_lane\.u_merge_first\.u_cell$} [$inst getName]] ? $inst : [continue]}
+# In A0 each lane's merge_first is three_waiting (entry 2 of the lane's ingress
+# queue) gated by a register that holds 0. Every functional reader of that
+# register's QN moves to the QN of entry 2's register: the gate then reads
+# three_waiting twice, and merge_first is three_waiting. No spare is used.
+# The register keeps its scan link, its only load left.
+set holds [lmap inst [[block] getInsts] {
+  expr {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_merge_lane\.u_merge_first\.u_flop$} [$inst getName]] ? $inst : [continue]}
 }]
-if {[llength $lane_ties] == 0} {
-  error "no write-port provision (g_lane\[*\].u_merge_lane.u_merge_first.u_cell)"
+if {[llength $holds] == 0} {
+  error "no write-port provision (g_lane\[*\].u_merge_lane.u_merge_first.u_flop)"
 }
 set changed {}
-foreach tie $lane_ties {
-  regexp {^g_lane\\?\[(\d+)\\?\]} [$tie getName] -> lane
-  set merge_first [output_net $tie]
+foreach hold $holds {
+  regexp {^g_lane\\?\[(\d+)\\?\]} [$hold getName] -> lane
+  set hold_low [[$hold findITerm QN] getNet]
   set entry [find_instance [format {^g_lane\\?\[%d\\?\]\.u_lane_queue\.entry_valid\\?\[2\\?\]} $lane]]
-  if {![[$entry getMaster] isSequential]} {
-    error "[$entry getName] is not a flop"
+  foreach flop [list $hold $entry] {
+    if {![[$flop getMaster] isSequential]} {
+      error "[$flop getName] is not a flop"
+    }
   }
   set entry_low [[$entry findITerm QN] getNet]
-  set inverter [take_spare INVx1 [centre_of [concat [list $entry] [loads_of $merge_first]]]]
-  $tie setDoNotTouch 0
-  join_pin $tie L NULL
-  join_pin $inverter A $entry_low
-  join_pin $inverter Y $merge_first
-  $tie setDoNotTouch 1
-  gather_readers $merge_first $::env(ECO_SYNTH_NETLIST)
-  lappend changed $inverter
-  puts "lane $lane: [$entry getName]/QN ([$entry_low getName]) through [$inverter getName] to [$merge_first getName]"
+  set moved 0
+  foreach iterm [$hold_low getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set reader [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$reader getMaster] isSequential] && $pin eq "SI"} continue
+    set output [output_net $reader]
+    if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+      error "[$reader getName] drives a port from the provision register"
+    }
+    $reader setDoNotTouch 0
+    join_pin $reader $pin $entry_low
+    lappend changed $reader
+    incr moved
+    puts "lane $lane: [$reader getName]/$pin from [$hold_low getName] to [$entry_low getName]"
+  }
+  if {$moved == 0} {
+    error "[$hold getName] has no functional reader"
+  }
 }
 
 # Routing, never on M1
