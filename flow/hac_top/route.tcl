@@ -39,6 +39,11 @@ proc repair_slew {} {
 repair_slew
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_slew
+# Hold goes first here: with the slices of fda955c an end of the west texture
+# stage missed hold by 16.5 ps at this point, and the setup repair behind the
+# slew buffers (from -303 ps to -5.9 ps) was taken back as a whole because it
+# cost hold slack, which left -119 ps after routing
+repair_timing -hold -hold_margin 30
 repair_timing -setup -setup_margin 20
 # Hold is repaired with 30 ps in hand, because extraction reads the scan inputs'
 # paths into the slices up to 14 ps shorter than the global routes, and flat timing
