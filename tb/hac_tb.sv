@@ -2359,18 +2359,21 @@ module hac_tb;
     ticks(24);
     $asserton;
 
+    // Each test is forked, which makes it a C++ function of its own. With all of them inlined
+    // here, their function calls came to more than 32768 lambdas in one function, and past
+    // that count g++ 12 gives lambdas duplicate symbols.
     case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure();
-      "core_reset":   test_reset(1, 0);
-      "cfg_reset":    test_reset(0, 1);
-      "both_reset":   test_reset(1, 1);
-      "axi":          test_axi();
-      "errors":       test_errors();
-      "directed":     test_directed();
-      "stress":       test_stress();
-      "raster":       test_raster();
-      "lanes":        test_lanes();
+      "workload":     fork test_workload(); join
+      "backpressure": fork test_backpressure(); join
+      "core_reset":   fork test_reset(1, 0); join
+      "cfg_reset":    fork test_reset(0, 1); join
+      "both_reset":   fork test_reset(1, 1); join
+      "axi":          fork test_axi(); join
+      "errors":       fork test_errors(); join
+      "directed":     fork test_directed(); join
+      "stress":       fork test_stress(); join
+      "raster":       fork test_raster(); join
+      "lanes":        fork test_lanes(); join
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
