@@ -6,6 +6,7 @@
     "build/a1/src/rtl/hac_fp16_to_fixed.sv",
     "build/a1/src/rtl/hac_lane_queue.sv",
     "build/a1/src/rtl/hac_decl_queue.sv",
+    "build/a1/src/rtl/hac_hold_low.sv",
     "build/a1/src/rtl/hac_merge_lane.sv",
     "build/a1/src/rtl/hac_scoreboard.sv",
     "build/a1/src/rtl/hac_reducer.sv",
@@ -53,7 +54,8 @@
       "+test=both_reset +seed=5 +verilator+rand+reset+2",
       "+test=axi +seed=6",
       "+test=errors +seed=7",
-      "+test=directed +seed=8"
+      "+test=directed +seed=8",
+      "+test=lanes +seed=11"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

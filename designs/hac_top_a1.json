@@ -9,6 +9,7 @@
     "build/a1/src/rtl/hac_fp16_to_fixed.sv",
     "build/a1/src/rtl/hac_input_buffer.sv",
     "build/a1/src/rtl/hac_lane_queue.sv",
+    "build/a1/src/rtl/hac_hold_low.sv",
     "build/a1/src/rtl/hac_merge_lane.sv",
     "build/a1/src/rtl/hac_packer.sv",
     "build/a1/src/rtl/hac_raster_decoder.sv",
@@ -62,7 +63,8 @@
       "+test=errors +seed=7",
       "+test=directed +seed=8",
       "+test=stress +seed=9",
-      "+test=raster +seed=10"
+      "+test=raster +seed=10",
+      "+test=lanes +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

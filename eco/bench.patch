@@ -728,100 +728,11 @@
    task automatic test_directed();
      // Texture beats alone, in pairs and in runs, with gaps
      tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
-@@ -2131,96 +2691,12 @@
+@@ -2131,6 +2691,12 @@
      set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 0, 64);
      queue_tile();
      drain();
--  endtask
- 
--  // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
--  // sample of every light. A lane at a time gets their results two from one tile and two from
--  // the other on the same pixel, so that while E2 merges a result of one buffer the ingress
--  // head holds the same word of the other
--  function automatic void add_twin_tiles();
--    logic [5:0] tags [2];
--    int last_beat;
--
--    for (int t = 0; t < 2; t++) begin
--      tags[t] = new_tag(bench_next_buffer);
--      bench_next_buffer = 1 - bench_next_buffer;
--      tiles_generated++;
--      for (int q = 0; q < 16; q++) begin
--        logic [7:0] masks [4][MASK_LIGHTS];
--        foreach (masks[p, l]) masks[p][l] = (q % 4 == 0 && p % 2 == 0 && l < LIGHTS) ? 8'hFF : 8'h00;
--        last_beat = push_quad(q, tags[t], q == 15, masks, 0);
--      end
--    end
--
--    for (int l = 0; l < LIGHTS; l++) begin
--      for (int word = 0; word < 8; word++) begin
--        for (int s = 0; s < 8; s += 2) begin
--          for (int t = 0; t < 2; t++) begin
--            for (int j = 0; j < 2; j++) begin
--              push_result(make_result(8 * (word % 4), word / 4, l, s + j, 1'b1, random_distance(), tags[t]),
--                          last_beat);
--            end
--          end
--        end
--      end
--    end
--  endfunction
--
--  // A tile declared only in the quads of slices 0 and 1, in which each pixel of slice 0
--  // expects one sample of every light. The results of four lights come first. Those of the
--  // last light, which rotates over the words and with the turn, follow in release order,
--  // LATE_GAP cycles apart, so that slice 0's release pointer waits at each word for one lane
--  localparam int LATE_GAP = 12;
--
--  function automatic void add_last_light_tile(int turn);
--    int buffer = bench_next_buffer;
--    logic [5:0] tag = new_tag(buffer);
--    int last_beat;
--    int sample [128][MASK_LIGHTS];
--    ray_item_t late [$];
--
--    bench_next_buffer = 1 - buffer;
--    tiles_generated++;
--    for (int q = 0; q < 256; q += 4) begin
--      logic [7:0] masks [4][MASK_LIGHTS];
--      foreach (masks[p, l]) masks[p][l] = '0;
--      for (int p = 0; p < 4; p += 2) begin
--        int word = 4 * (2 * (q / 16) + p / 2) + (q % 16) / 4;
--        for (int l = 0; l < LIGHTS; l++) begin
--          sample[word][l] = random_below(8);
--          masks[p][l][sample[word][l]] = 1'b1;
--        end
--      end
--      last_beat = push_quad(q, tag, q == 252, masks, 0);
--    end
--
--    for (int word = 0; word < 128; word++) begin
--      int last = (word + turn) % LIGHTS;
--      for (int l = 0; l < LIGHTS; l++) begin
--        ray_item_t item;
--        item.data = make_result(8 * (word % 4), word / 4, l, sample[word][l], l == last || chance(60),
--                                random_distance(), tag);
--        item.beat = last_beat;
--        item.gap = (l == last) ? LATE_GAP : 0;
--        if (l == last) late.push_back(item);
--        else ray_queue.push_back(item);
--      end
--    end
--    foreach (late[k]) ray_queue.push_back(late[k]);
--  endfunction
--
--  // Same words of both buffers in one lane, then pixels that wait for one lane each. The
--  // tiles alternate buffers, so each word of slice 0 waits for three lights in buffer 0 and
--  // two in buffer 1
--  task automatic test_lanes();
--    add_twin_tiles();
--    drain();
--    if (model.tiles_completed != 2) fail($sformatf("%0d tiles completed, expected 2", model.tiles_completed));
--
--    for (int turn = 0; turn < LIGHTS; turn++) add_last_light_tile(turn);
--    drain();
--    if (model.tiles_completed != 2 + LIGHTS)
--      fail($sformatf("%0d tiles completed, expected %0d", model.tiles_completed, 2 + LIGHTS));
++
 +    // Write-port order of A1
 +    order_switch_case();
 +    order_flood_case();
@@ -829,8 +740,8 @@
 +    order_empty_case();
    endtask
  
-   // The design's own assertions hold only once the first reset has acted,
-@@ -2254,6 +2730,11 @@
+   // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
+@@ -2254,6 +2820,11 @@
      cfg_abort_edge = 0;
      reset_access_pending = 0;
      reset_access_result = '0;
@@ -842,7 +753,7 @@
      res_valid = '0;
      foreach (res_data[p]) res_data[p] = '0;
      rast_valid = 0;
-@@ -2298,6 +2779,11 @@
+@@ -2298,6 +2869,11 @@
      beats_accepted = 0;
      last_raster_cycle = 0;
      bench_next_buffer = 0;
@@ -854,11 +765,3 @@
      ray_percent = 100;
      last_launch_cycle = 0;
      foreach (port_blocked[p]) begin
-@@ -2370,7 +2856,6 @@
-       "directed":     test_directed();
-       "stress":       test_stress();
-       "raster":       test_raster();
--      "lanes":        test_lanes();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
- 
