@@ -18,13 +18,14 @@ all: place
 
 # Continuous integration: the function checks, the flow at full size through
 # routing at both levels, the early sign-off checks on the placed layouts,
-# equivalence of the routed netlists, and the floorplan and scan targets
+# equivalence of the routed netlists, the floorplan and scan targets, and A1's
+# changes on the finished layouts with their proofs
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-check
-ci: ci-function ci-flow ci-early ci-equiv ci-check
+.PHONY: ci ci-function ci-flow ci-early ci-equiv ci-check ci-eco
+ci: ci-function ci-flow ci-early ci-equiv ci-check ci-eco
 
 ci-function:
 	$(SIGNOFF) run signoff/hac_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/hac_top.function
@@ -44,6 +45,13 @@ ci-equiv: ci-flow
 ci-check: ci-flow
 	$(MAKE) THREADS=$(THREADS) slice-check top-check
 
+# A1 on A0's finished layouts: both changes, the spare count, the layers
+# through M1, and equivalence of each A1 netlist with the patched RTL
+ci-eco: ci-flow
+	$(MAKE) THREADS=$(THREADS) slice-final top-final
+	$(MAKE) THREADS=$(THREADS) slice-a1-final slice-a1-views slice-a1-equiv top-a1-final top-a1-equiv \
+	  a1-spares a1-frozen-layers
+
 # Pictures for the documents, made from the final layouts' images
 .PHONY: images
 images:
@@ -51,20 +59,52 @@ images:
 	convert $(BUILD)/hac_slice/images/hac_slice.png -resize 400x -colors 64 doc/images/hac_slice.png
 	convert $(BUILD)/hac_top/images/hac_top.png -resize 600x -colors 64 doc/images/hac_top.png
 
-# Whole sign-off: every level rebuilt to GDS, then the sign-off command on each
-# level and the project's own checks. Outside CI. The top's run starts only
-# after the slice's has passed, because its levels check reads that run.
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-top
+# Whole sign-off: every level rebuilt to GDS, A0 and then A1 on A0's finished
+# layouts, the sign-off command on each level of each revision, and the
+# project's own checks on both revisions. Outside CI. A top's run starts only
+# after its slice's run, because its levels check reads that run. With -j2 the
+# A1 slice runs beside A0's top. The layouts always run at THREADS, so that
+# they repeat exactly; SIGNOFF_JOBS sets the sign-off command's cores.
+SIGNOFF_JOBS ?= $(THREADS)
+.PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1 \
+  layout-slice layout-top layout-slice-a1 layout-top-a1 checks-a1
+signoff: signoff-top signoff-top-a1
 	$(MAKE) -k THREADS=$(THREADS) checks
+	$(MAKE) -k THREADS=$(THREADS) checks-a1
 
-signoff-slice:
+layout-slice:
 	$(MAKE) THREADS=$(THREADS) slice-final
-	$(SIGNOFF) run signoff/hac_slice.toml -j $(THREADS)
 
-signoff-top: signoff-slice
+layout-top: layout-slice
 	$(MAKE) THREADS=$(THREADS) top-final top-slice-typical
-	$(SIGNOFF) run signoff/hac_top.toml -j $(THREADS)
+
+layout-slice-a1: layout-slice
+	$(MAKE) THREADS=$(THREADS) slice-a1-final slice-a1-views slice-a1-equiv
+
+layout-top-a1: layout-top layout-slice-a1
+	$(MAKE) THREADS=$(THREADS) top-a1-final top-a1-slice-typical top-a1-equiv a1-spares a1-frozen-layers
+
+signoff-slice: layout-slice
+	$(SIGNOFF) run signoff/hac_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-slice layout-top
+	$(SIGNOFF) run signoff/hac_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-slice-a1: layout-slice-a1
+	$(SIGNOFF) run signoff/hac_slice_a1.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-a1: signoff-slice-a1 layout-top-a1
+	$(SIGNOFF) run signoff/hac_top_a1.toml -j $(SIGNOFF_JOBS)
+
+# The own checks on A1's finished layouts and sign-off runs
+A1_CHECK_VARS = CHECK_DIR=$(BUILD)/checks_a1 SLICE_LEVEL=hac_slice_a1 TOP_LEVEL=hac_top_a1 \
+  SLICE_RUN=hac_slice_a1 TOP_RUN=hac_top_a1 SCAN_STAGE=final FLAT_STAGE=final \
+  SLICE_CHECK_DB=$(BUILD)/hac_slice_a1/final.odb TOP_CHECK_DB=$(BUILD)/hac_top_a1/final.odb \
+  FOUR_STATE_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/hac_top_a1.json"))["files"]))')"
+A1_CHECKS := four_state scan_shift_slice scan_shift_top spares_slice spares_top ir_top_cells ir_drop_sum flat_timing
+
+checks-a1: a1-sources
+	$(MAKE) -k THREADS=$(THREADS) $(A1_CHECK_VARS) $(addprefix check-,$(A1_CHECKS))
 
 # Views handed to chip integration, per level
 HANDOFF := $(BUILD)/handoff

@@ -212,3 +212,14 @@ a1-timing: $(foreach level,$(SLICE_A1_DIR) $(TOP_A1_DIR),$(foreach run,a0_slow a
 .PHONY: a1
 a1: slice-a1-final slice-a1-views top-a1-slice-typical top-a1-final top-a1-views a1-spares a1-timing \
   slice-a1-equiv top-a1-equiv
+
+# Drawn layers through M1 of each A1 GDS against A0's, merged and XORed
+.PHONY: a1-frozen-layers
+a1-frozen-layers: $(SLICE_A1_DIR)/final.gds $(TOP_A1_DIR)/final.gds
+	@mkdir -p $(A1_DIR)/frozen
+	@status=0; \
+	$(KLAYOUT_PYTHON) scripts/frozen_layers.py $(BUILD)/hac_slice/final.gds $(SLICE_A1_DIR)/final.gds \
+	  --top hac_slice --key frozen_layers_slice --record $(A1_DIR)/frozen/hac_slice.json || status=1; \
+	$(KLAYOUT_PYTHON) scripts/frozen_layers.py $(BUILD)/hac_top/final.gds $(TOP_A1_DIR)/final.gds \
+	  --top hac_top --key frozen_layers_top --record $(A1_DIR)/frozen/hac_top.json || status=1; \
+	exit $$status

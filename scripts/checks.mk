@@ -11,7 +11,14 @@ check-%: THREADS = $(CHECK_THREADS)
 SLICE_CHECK_DB ?= $(BUILD)/hac_slice/route.odb
 TOP_CHECK_DB ?= $(BUILD)/hac_top/route.odb
 SCAN_STAGE ?= route
+FLAT_STAGE ?= route
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
+
+# Layout folders and sign-off runs of the revision checked, A0's by default
+SLICE_LEVEL ?= hac_slice
+TOP_LEVEL ?= hac_top
+SLICE_RUN ?= hac_slice
+TOP_RUN ?= hac_top
 
 CHECKS := four_state scan_shift_slice scan_shift_top slice_utilization channel_width \
   slvt_slice slvt_top spares_slice spares_top ir_top_cells ir_drop_sum flat_timing
@@ -64,13 +71,13 @@ check-four_state:
 	  $(CHECK_RECORD) $(CHECK_DIR)/four_state.json --key four_state --limit 0 --status $$status --log $(FOUR_STATE_DIR)/sim.log
 
 # Scan shift through every chain of the netlists
-SCAN_SLICE_NETLIST ?= $(CHECK_DIR)/views/hac_slice_$(SCAN_STAGE).v
-SCAN_TOP_NETLIST ?= $(CHECK_DIR)/views/hac_top_$(SCAN_STAGE).v
+SCAN_SLICE_NETLIST ?= $(CHECK_DIR)/views/$(SLICE_LEVEL)_$(SCAN_STAGE).v
+SCAN_TOP_NETLIST ?= $(CHECK_DIR)/views/$(TOP_LEVEL)_$(SCAN_STAGE).v
 SCAN_SOURCES = model/fakeregfile_128x64.sv tests/scan_shift/hac_scan_shift_driver.sv
 
 check-scan_shift_slice:
 	@mkdir -p $(CHECK_DIR)/scan_shift_slice; rm -f $(CHECK_DIR)/scan_shift_slice.json
-	@$(call export_views,hac_slice,$(SCAN_STAGE),)
+	@$(call export_views,$(SLICE_LEVEL),$(SCAN_STAGE),)
 	@python3 scripts/scan_shift.py prepare --key scan_shift_slice --record $(CHECK_DIR)/scan_shift_slice.json \
 	  --folder $(CHECK_DIR)/scan_shift_slice --platform-dir $(PLATFORM_DIR) --slice-netlist $(SCAN_SLICE_NETLIST) \
 	  $(SCAN_SOURCES) tests/scan_shift/hac_slice_scan_tb.sv
@@ -80,8 +87,8 @@ check-scan_shift_slice:
 
 check-scan_shift_top:
 	@mkdir -p $(CHECK_DIR)/scan_shift_top; rm -f $(CHECK_DIR)/scan_shift_top.json
-	@$(call export_views,hac_slice,$(SCAN_STAGE),)
-	@$(call export_views,hac_top,$(SCAN_STAGE),)
+	@$(call export_views,$(SLICE_LEVEL),$(SCAN_STAGE),)
+	@$(call export_views,$(TOP_LEVEL),$(SCAN_STAGE),)
 	@python3 scripts/scan_shift.py prepare --key scan_shift_top --record $(CHECK_DIR)/scan_shift_top.json \
 	  --folder $(CHECK_DIR)/scan_shift_top --platform-dir $(PLATFORM_DIR) --slice-netlist $(SCAN_SLICE_NETLIST) \
 	  --top-netlist $(SCAN_TOP_NETLIST) $(SCAN_SOURCES) tests/scan_shift/hac_top_scan_tb.sv
@@ -115,25 +122,25 @@ check-spares_top:
 check-ir_top_cells:
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/ir_top_cells.py $(CHECK_DIR)/ir_top_cells.json \
-	  --ir-dir $(SIGNOFF_REPORTS)/hac_top/ir --exclude 'g_slice[[]*[]].u_slice'
+	  --ir-dir $(SIGNOFF_REPORTS)/$(TOP_RUN)/ir --exclude 'g_slice[[]*[]].u_slice'
 
 check-ir_drop_sum: check-ir_top_cells
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/ir_share.py $(CHECK_DIR)/ir_drop_sum.json \
-	  --slice-report $(SIGNOFF_REPORTS)/hac_slice/report.json --top-cells-record $(CHECK_DIR)/ir_top_cells.json
+	  --slice-report $(SIGNOFF_REPORTS)/$(SLICE_RUN)/report.json --top-cells-record $(CHECK_DIR)/ir_top_cells.json
 
 # Flat timing of both levels, in each mode at each corner. ASAP7 has one set of
 # extraction rules, so one extraction serves both corners.
-FLAT_TOP_NETLIST ?= $(CHECK_DIR)/views/hac_top_route.v
-FLAT_TOP_SPEF ?= $(CHECK_DIR)/views/hac_top_route.spef
-FLAT_SLICE_NETLIST ?= $(CHECK_DIR)/views/hac_slice_route.v
-FLAT_SLICE_SPEF ?= $(CHECK_DIR)/views/hac_slice_route.spef
+FLAT_TOP_NETLIST ?= $(CHECK_DIR)/views/$(TOP_LEVEL)_$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(CHECK_DIR)/views/$(TOP_LEVEL)_$(FLAT_STAGE).spef
+FLAT_SLICE_NETLIST ?= $(CHECK_DIR)/views/$(SLICE_LEVEL)_$(FLAT_STAGE).v
+FLAT_SLICE_SPEF ?= $(CHECK_DIR)/views/$(SLICE_LEVEL)_$(FLAT_STAGE).spef
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 check-flat_timing:
 	@mkdir -p $(CHECK_DIR)/flat_timing; rm -f $(CHECK_DIR)/flat_timing.json $(CHECK_DIR)/flat_timing/*.json
-	@$(call export_views,hac_slice,route,1)
-	@$(call export_views,hac_top,route,1)
+	@$(call export_views,$(SLICE_LEVEL),$(FLAT_STAGE),1)
+	@$(call export_views,$(TOP_LEVEL),$(FLAT_STAGE),1)
 	@for run in $(FLAT_RUNS); do \
 	  ( env SIGNOFF_MODE=$${run%_*} CHECK_CORNER=$${run#*_} CHECK_SDC=constraints/hac_top.sdc \
 	    CHECK_RECORD=$(CHECK_DIR)/flat_timing/$$run.json \

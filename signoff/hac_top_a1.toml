@@ -12,7 +12,10 @@ gds = "build/hac_top_a1/final.gds"
 [frozen]
 start = "build/hac_top/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0", "M1"]
+# The kit's layers through M1 that a DEF holds. The layers below V0 (wells,
+# implants, fins, gate, active) have no shapes in a DEF, and stand frozen
+# with the cells under base_layers
+layers = ["V0", "M1"]
 
 # A metal-only change adds, moves and resizes no cell
 [[goal]]
