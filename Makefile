@@ -106,17 +106,32 @@ A1_CHECKS := four_state scan_shift_slice scan_shift_top spares_slice spares_top 
 checks-a1: a1-sources
 	$(MAKE) -k THREADS=$(THREADS) $(A1_CHECK_VARS) $(addprefix check-,$(A1_CHECKS))
 
-# Views handed to chip integration, per level
+# Views handed to chip integration, per revision and level, with A1's ECO
+# scripts and patches
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
 handoff:
 	$(MAKE) THREADS=$(THREADS) slice-final slice-views top-slice-typical top-final top-views
-	mkdir -p $(HANDOFF)/hac_slice $(HANDOFF)/hac_top
+	$(MAKE) THREADS=$(THREADS) slice-a1-final slice-a1-views top-a1-slice-typical top-a1-final top-a1-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,a0/hac_slice a0/hac_top a1/hac_slice a1/hac_top a1/eco)
 	cp $(BUILD)/hac_slice/final.gds $(BUILD)/hac_slice/final.v $(BUILD)/hac_slice/final.spef \
 	  $(BUILD)/hac_slice/views/hac_slice.lef $(BUILD)/hac_slice/views/hac_slice_slow.lib \
 	  $(BUILD)/hac_slice/views/hac_slice_fast.lib $(BUILD)/hac_top/slice_typical/views/hac_slice_typical.lib \
-	  constraints/hac_slice.sdc $(HANDOFF)/hac_slice/
+	  constraints/hac_slice.sdc $(HANDOFF)/a0/hac_slice/
 	cp $(BUILD)/hac_top/final.gds $(BUILD)/hac_top/final.v $(BUILD)/hac_top/final.spef \
 	  $(BUILD)/hac_top/views/hac_top.lef $(BUILD)/hac_top/views/hac_top_slow.lib \
 	  $(BUILD)/hac_top/views/hac_top_fast.lib $(BUILD)/hac_top/views/hac_top_typical.lib \
-	  constraints/hac_top.sdc $(HANDOFF)/hac_top/
+	  constraints/hac_top.sdc $(HANDOFF)/a0/hac_top/
+	cp $(BUILD)/hac_slice_a1/final.gds $(BUILD)/hac_slice_a1/final.v $(BUILD)/hac_slice_a1/final.spef \
+	  $(BUILD)/hac_slice_a1/views/hac_slice.lef $(BUILD)/hac_slice_a1/views/hac_slice_slow.lib \
+	  $(BUILD)/hac_slice_a1/views/hac_slice_fast.lib $(BUILD)/hac_top_a1/slice_typical/views/hac_slice_typical.lib \
+	  constraints/hac_slice.sdc $(HANDOFF)/a1/hac_slice/
+	cp $(BUILD)/hac_top_a1/final.gds $(BUILD)/hac_top_a1/final.v $(BUILD)/hac_top_a1/final.spef \
+	  $(BUILD)/hac_top_a1/views/hac_top.lef $(BUILD)/hac_top_a1/views/hac_top_slow.lib \
+	  $(BUILD)/hac_top_a1/views/hac_top_fast.lib $(BUILD)/hac_top_a1/views/hac_top_typical.lib \
+	  constraints/hac_top.sdc $(HANDOFF)/a1/hac_top/
+	cp eco/rtl.patch eco/model.patch eco/bench.patch flow/eco.tcl flow/eco_timing.tcl \
+	  $(HANDOFF)/a1/eco/
+	cp flow/hac_slice/eco.tcl $(HANDOFF)/a1/eco/hac_slice_eco.tcl
+	cp flow/hac_top/eco.tcl $(HANDOFF)/a1/eco/hac_top_eco.tcl
