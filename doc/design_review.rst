@@ -226,8 +226,10 @@ specification's "Spare cells" gives the counts after A1-1.
        the specification. If it is negative, the write select must come from registered state
        only, for example by letting a valid E2 keep the slot whether or not it drops. That
        rule needs the wait argued again, since dropped results would then delay declarations.
-     - Specification, Revision A1, "Write-port order" names the measure. The slack through
-       ``decl_grant`` is to be assigned to the A1 sign-off run
+     - The first ECO missed setup at SS by 150 ps through ``decl_grant`` (eco-slice-1), so
+       the provision became a register that holds 0, which the timer does not take as a
+       constant (specification, "RTL freeze" and "Write-port order"). A0's flow now times
+       these paths, and A1's slice meets setup at SS by 15.66 ps, as A0 does (eco-slice-2)
    * - A1-4
      - The change cuts the output net of each lane's ``merge_first`` tie and of
        ``u_config.status_spare``, and it connects spare cells whose inputs were tied in A0. M1

@@ -775,6 +775,13 @@ routing layers are M2 to M7 from its setup. A0's nets therefore reach every cell
 V1 via, and the spare cells' inputs reach their cluster's tie the same way. In A0's finished
 layouts of both levels every M1 entry of a signal net is a V1 via, and none is an M1 wire.
 
+A new V1 via on a pin brings its M1 enclosure, which lies inside the pin's own M1 shape, so
+the drawn M1 is unchanged. Sign-off's frozen check counts such an enclosure as an M1 change,
+which no metal-only change that reaches a cell pin can avoid, and that item stands open as a
+fault of the command. The project's check ``make a1-frozen-layers`` stands in. It merges
+every drawn layer through M1 of the A1 GDS and of A0's and XORs them, and any polygon left
+fails it.
+
 Spare cells
 ~~~~~~~~~~~
 
