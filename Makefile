@@ -64,13 +64,15 @@ images:
 # project's own checks on both revisions. Outside CI. A top's run starts only
 # after its slice's run, because its levels check reads that run. With -j2 the
 # A1 slice runs beside A0's top. The layouts always run at THREADS, so that
-# they repeat exactly; SIGNOFF_JOBS sets the sign-off command's cores.
+# they repeat exactly; SIGNOFF_JOBS sets the sign-off command's cores, and
+# SIGNOFF_FLAGS adds its options (--record renews runs/signoff.csv).
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-slice signoff-top signoff-slice-a1 signoff-top-a1 \
   layout-slice layout-top layout-slice-a1 layout-top-a1 checks-a1
 signoff: signoff-top signoff-top-a1
 	$(MAKE) -k THREADS=$(THREADS) checks
-	$(MAKE) -k THREADS=$(THREADS) checks-a1
+	$(MAKE) -k THREADS=$(THREADS) checks-a1 top-a1-equiv
 
 layout-slice:
 	$(MAKE) THREADS=$(THREADS) slice-final
@@ -82,19 +84,19 @@ layout-slice-a1: layout-slice
 	$(MAKE) THREADS=$(THREADS) slice-a1-final slice-a1-views slice-a1-equiv
 
 layout-top-a1: layout-top layout-slice-a1
-	$(MAKE) THREADS=$(THREADS) top-a1-final top-a1-slice-typical top-a1-equiv a1-spares a1-frozen-layers
+	$(MAKE) THREADS=$(THREADS) top-a1-final top-a1-slice-typical a1-synth a1-spares a1-frozen-layers
 
 signoff-slice: layout-slice
-	$(SIGNOFF) run signoff/hac_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hac_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice layout-top
-	$(SIGNOFF) run signoff/hac_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hac_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-slice-a1: layout-slice-a1
-	$(SIGNOFF) run signoff/hac_slice_a1.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hac_slice_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top-a1: signoff-slice-a1 layout-top-a1
-	$(SIGNOFF) run signoff/hac_top_a1.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hac_top_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The own checks on A1's finished layouts and sign-off runs
 A1_CHECK_VARS = CHECK_DIR=$(BUILD)/checks_a1 SLICE_LEVEL=hac_slice_a1 TOP_LEVEL=hac_top_a1 \

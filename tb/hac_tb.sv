@@ -195,6 +195,16 @@ module hac_tb;
   int last_raster_cycle;
   int bench_next_buffer;
 
+  // Cycle of every accepted beat and, while log_results is set, every accepted result
+  typedef struct {
+    int          cycle;
+    logic [39:0] data;
+  } accepted_t;
+
+  int        beat_cycle_of [int];
+  bit        log_results;
+  accepted_t result_log [$];
+
   // Ray unit
   typedef struct {
     logic [39:0] data;
@@ -211,6 +221,10 @@ module hac_tb;
   longint wait_sum;
   int wait_count;
   int wait_max;
+
+  // Ports in side_ports take only from the side queue, so that two lanes can be fed apart
+  ray_item_t side_queue [$];
+  bit [3:0]  side_ports;
 
   // Tile memory side
   int flush_percent;
@@ -916,6 +930,7 @@ module hac_tb;
       if (model.tiles_started != started) begin
         foreach (last_result_cycle[model.declaring_buffer][p]) last_result_cycle[model.declaring_buffer][p] = -1;
       end
+      beat_cycle_of[beats_accepted] = cycle;
       beats_accepted++;
       last_raster_cycle = cycle;
       last_progress_cycle = cycle;
@@ -969,6 +984,7 @@ module hac_tb;
           port_extra[p] = 0;
         end
         last_result_cycle[buffer][32 * res_data[p][RES_Y +: 5] + res_data[p][RES_X +: 5]] = cycle;
+        if (log_results) result_log.push_back('{cycle, res_data[p]});
         results_accepted++;
         last_progress_cycle = cycle;
         if (verbose < 0) $display("cycle %0d port %0d result %h", cycle, p, res_data[p]);
@@ -983,6 +999,7 @@ module hac_tb;
   function automatic void clear_core_traffic();
     raster_queue.delete();
     ray_queue.delete();
+    side_queue.delete();
     rast_valid = 0;
     res_valid = '0;
     beats_accepted = beats_queued;
@@ -1019,6 +1036,15 @@ module hac_tb;
       start = random_below(4);
       for (int i = 0; i < 4; i++) begin
         int p = (start + i) % 4;
+        if (side_ports[p]) begin
+          if (!res_valid[p] && side_queue.size() != 0 && side_queue[0].beat < beats_accepted) begin
+            ray_item_t item = side_queue.pop_front();
+            res_valid[p] = 1;
+            res_data[p] = item.data;
+            offered_cycle[p] = cycle;
+          end
+          continue;
+        end
         if (!res_valid[p] && ray_queue.size() != 0 && chance(ray_percent)
             && (ray_queue[0].beat < beats_accepted)
             && cycle >= last_launch_cycle + ray_queue[0].gap) begin
@@ -1208,7 +1234,7 @@ module hac_tb;
   // Wait for the traffic and the register accesses to finish
   task automatic drain(int limit = 100000);
     int start = cycle;
-    while (!(raster_queue.size() == 0 && ray_queue.size() == 0 && res_valid == '0 && !rast_valid
+    while (!(raster_queue.size() == 0 && ray_queue.size() == 0 && side_queue.size() == 0 && res_valid == '0 && !rast_valid
              && model.idle() && model.waiting[0].size() == 0 && model.waiting[1].size() == 0
              && axi_idle() && tiles_to_feed == 0)) begin
       tick();
@@ -2062,6 +2088,181 @@ module hac_tb;
     end
   endtask
 
+  // Write-port order. Slices 2c and 2c + 1 own columns 2qx and 2qx + 1 of the quads with
+  // qx mod 4 = c. The cases feed lane ORDER_LIGHT of slice 0 or 2 while that slice receives
+  // declarations, and lane 0 of the slice beside it. Each tile of declarations is also the
+  // source of the next case's results
+  localparam int ORDER_LIGHT = LIGHTS - 1;
+  localparam int ORDER_RESULTS = 128;
+
+  ray_item_t order_lane_items [$];
+  ray_item_t order_side_items [$];
+  logic [5:0] order_tag;
+
+  // A tile of the quads with qx mod 4 = column in quad rows 0 to rows - 1, and with
+  // empty_column set, the empty quads of that column too. The quads of column numbered first
+  // to last expect lane_mask in lane ORDER_LIGHT of slice 2 column and side_mask in lane 0 of
+  // the slice beside it, and every other record is empty. The results go to
+  // order_lane_items and order_side_items, and the number of the tile's first beat is returned
+  function automatic int add_order_tile(int rows, int column, int first, int last, logic [7:0] lane_mask,
+                                        logic [7:0] side_mask, int empty_column = -1);
+    int buffer = bench_next_buffer;
+    int first_beat = beats_queued;
+
+    order_tag = new_tag(buffer);
+    bench_next_buffer = 1 - buffer;
+    tiles_generated++;
+    order_lane_items.delete();
+    order_side_items.delete();
+    for (int q = 0; q < 16 * rows; q++) begin
+      int i = q / 4;
+      bit chosen = (q % 4 == column && i >= first && i <= last);
+      logic [7:0] masks [4][MASK_LIGHTS];
+      int beat;
+      if (q % 4 != column && q % 4 != empty_column) continue;
+      foreach (masks[p, l]) masks[p][l] = '0;
+      if (chosen) begin
+        masks[0][ORDER_LIGHT] = lane_mask;
+        masks[2][ORDER_LIGHT] = lane_mask;
+        masks[1][0] = side_mask;
+        masks[3][0] = side_mask;
+      end
+      beat = push_quad(q, order_tag, q == 16 * rows - 4 + (column > empty_column ? column : empty_column), masks, 0);
+      for (int k = 0; k < 32 && chosen; k++) begin
+        bit side = k >= 16;
+        int s = k % 8;
+        ray_item_t item;
+        if (!(side ? side_mask[s] : lane_mask[s])) continue;
+        item.data = make_result(2 * (q % 16) + side, 2 * (q / 16) + (k / 8) % 2, side ? 0 : ORDER_LIGHT, s,
+                                chance(50), random_distance(), order_tag);
+        item.beat = beat;
+        item.gap = 0;
+        if (side) order_side_items.push_back(item);
+        else order_lane_items.push_back(item);
+      end
+    end
+    return first_beat;
+  endfunction
+
+  // Sample 0 of every record first, then sample 1 and so on, so that no record is complete,
+  // and no release takes the lane's read slot, before the last samples
+  function automatic void sample_major(ref ray_item_t items [$]);
+    ray_item_t sorted [$];
+    for (int s = 0; s < 8; s++) foreach (items[k]) if (items[k].data[RES_SAMPLE +: 3] == 3'(s)) sorted.push_back(items[k]);
+    items = sorted;
+  endfunction
+
+  // Results of a tile taken after beat number first, in sample order
+  function automatic void launch_order_results(ref ray_item_t items [$], ref ray_item_t queue [$], input int first);
+    sample_major(items);
+    foreach (items[k]) begin
+      items[k].beat = first;
+      queue.push_back(items[k]);
+    end
+  endfunction
+
+  // Cycles at which the ports took the results of one tile for one lane
+  function automatic void lane_cycles(logic [5:0] tag, int slice, int light, ref int cycles [$]);
+    cycles.delete();
+    foreach (result_log[i]) begin
+      logic [39:0] data = result_log[i].data;
+      if (data[RES_TAG +: 6] == tag && data[RES_X +: 3] == 3'(slice) && data[RES_LIGHT +: 3] == 3'(light))
+        cycles.push_back(result_log[i].cycle);
+    end
+  endfunction
+
+  // Beats numbered first to last that the raster port took in cycles from to to
+  function automatic int beats_taken(int first, int last, int from, int to);
+    int count = 0;
+    for (int b = first; b <= last; b++) begin
+      if (beat_cycle_of.exists(b) && beat_cycle_of[b] >= from && beat_cycle_of[b] <= to) count++;
+    end
+    return count;
+  endfunction
+
+  // The longest wait between two beats that the raster port took in cycles from to to, and the
+  // cycle that ended it
+  function automatic int longest_gap(int first, int last, int from, int to, output int end_cycle);
+    int previous = -1;
+    int longest = 0;
+    end_cycle = -1;
+    for (int b = first; b <= last; b++) begin
+      if (!beat_cycle_of.exists(b) || beat_cycle_of[b] < from || beat_cycle_of[b] > to) continue;
+      if (previous >= 0 && beat_cycle_of[b] - previous > longest) begin
+        longest = beat_cycle_of[b] - previous;
+        end_cycle = beat_cycle_of[b];
+      end
+      previous = beat_cycle_of[b];
+    end
+    return longest;
+  endfunction
+
+  // Write-port order of A0. Declarations take a lane's write port ahead of its merges, so the
+  // raster port goes on taking beats while one lane merges a result every cycle. A0 waits at
+  // most 2 cycles between beats here. A lane that lets its merges go first stalls the port for
+  // 40 cycles or more once the slice's credits run out, so the limit sits well between the two
+  localparam int ORDER_WAIT_LIMIT = 12;
+
+  // Phase 1 feeds slice 0's lane from port 0 alone, phase 2 floods it from ports 0 and 1 while
+  // ports 2 and 3 feed lane 0 of slice 1. Each phase declares a tile meanwhile, whose beats
+  // must all be taken before the lane's last result
+  task automatic order_a0_case();
+    logic [5:0] lane_tag;
+    int first_beat;
+    int cycles [$];
+    int side [$];
+    int taken;
+    int gap;
+    int gap_end;
+
+    for (int phase = 1; phase <= 2; phase++) begin
+      if (phase == 1) begin
+        side_ports = 4'b1110;
+        void'(add_order_tile(2, 0, 0, 255, 8'hFF, 8'h00));
+        lane_tag = order_tag;
+        launch_order_results(order_lane_items, ray_queue, beats_queued - 1);
+        result_log.delete();
+        log_results = 1;
+        while (beats_accepted < beats_queued) tick();
+        ticks(40);
+        first_beat = add_order_tile(4, 0, 0, 7, 8'hFF, 8'hFF);
+      end else begin
+        lane_tag = order_tag;
+        side_ports = 4'b1100;
+        launch_order_results(order_lane_items, ray_queue, beats_queued);
+        launch_order_results(order_side_items, side_queue, beats_queued);
+        first_beat = add_order_tile(4, 1, 0, 7, 8'hFF, 8'h00, 0);
+        result_log.delete();
+      end
+      while (ray_queue.size() != 0 || side_queue.size() != 0 || res_valid != '0) tick();
+      ticks(60);
+
+      lane_cycles(lane_tag, 0, ORDER_LIGHT, cycles);
+      lane_cycles(lane_tag, 1, 0, side);
+      if (cycles.size() != ORDER_RESULTS || side.size() != (phase == 2 ? ORDER_RESULTS : 0)) begin
+        fail($sformatf("write order phase %0d: %0d and %0d results of the two lanes taken", phase, cycles.size(),
+                       side.size()));
+        continue;
+      end
+      taken = beats_taken(first_beat, beats_queued - 1, 0, cycles[$]);
+      gap = longest_gap(first_beat, beats_queued - 1, 0, cycle, gap_end);
+      $display("write order phase %0d: %0d of %0d beats taken by the lane's last result, %0d results in %0d cycles, longest raster wait %0d cycles",
+               phase, taken, beats_queued - first_beat, ORDER_RESULTS, cycles[$] - cycles[0], gap);
+      if (taken != beats_queued - first_beat)
+        fail($sformatf("write order phase %0d: raster port took %0d of %0d beats while the lane merged, so merges went first",
+                       phase, taken, beats_queued - first_beat));
+      if (gap > ORDER_WAIT_LIMIT)
+        fail($sformatf("write order phase %0d: raster port waited %0d cycles while the lane merged, limit %0d",
+                       phase, gap, ORDER_WAIT_LIMIT));
+    end
+
+    // Results of the last tile
+    log_results = 0;
+    side_ports = '0;
+    foreach (order_lane_items[k]) ray_queue.push_back(order_lane_items[k]);
+    drain();
+  endtask
+
   task automatic test_directed();
     // Texture beats alone, in pairs and in runs, with gaps
     tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
@@ -2131,6 +2332,9 @@ module hac_tb;
     set_style(MASK_SPARSE, HITS_MIXED, DISTANCE_MIXED, 0, 64);
     queue_tile();
     drain();
+
+    // Declarations ahead of a flooded lane
+    order_a0_case();
   endtask
 
   // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
@@ -2298,6 +2502,8 @@ module hac_tb;
     beats_accepted = 0;
     last_raster_cycle = 0;
     bench_next_buffer = 0;
+    log_results = 0;
+    side_ports = '0;
     ray_percent = 100;
     last_launch_cycle = 0;
     foreach (port_blocked[p]) begin
