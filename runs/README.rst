@@ -382,3 +382,63 @@ run. Runs that stopped before extraction were not timed.
      - not run (incremental route)
      - 0
      - 144,530, 75.5%
+   * - slice5-route-6 (``eco-slice-2.rst``)
+     - 2026-12-23
+     - fda955c
+     - final
+     - 15.7
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 12,849, 61.8%
+   * - eco-slice-2 (``eco-slice-2.rst``)
+     - 2026-12-23
+     - 4818982 (A1 on the slice of fda955c)
+     - ECO
+     - 15.66
+     - 0
+     - 13.69 at SS, 9.96 at FF
+     - not run (incremental route)
+     - 0
+     - 12,849, 61.8%
+   * - top5-route-6 (``top-route-6.rst``)
+     - 2026-12-23
+     - fda955c
+     - final
+     - -119.1
+     - -536.1
+     - 9.2
+     - 0 at the first global route, 1 edge over its adjusted capacity by 1 track at the second
+     - 0
+     - 144,530, 75.5%
+   * - top5-route-7 (``top-route-6.rst``)
+     - 2026-12-23
+     - 5a241b1
+     - final
+     - 26.9
+     - 0
+     - 13.7
+     - 0 at the first global route, 1 edge over its adjusted capacity by 1 track at the second
+     - 0
+     - 144,530, 75.5%
+   * - slice-signoff-be9c16c (whole run of ``make -j2 signoff``)
+     - 2026-12-23
+     - be9c16c
+     - sign-off (failed: mutants, control 13 of 20; record, wire length 2.2% over the recorded)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-signoff-be9c16c (same run)
+     - 2026-12-23
+     - be9c16c
+     - sign-off (failed: record, no row yet; open: frozen M1)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%

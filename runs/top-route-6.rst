@@ -1,0 +1,46 @@
+Top routing on the slices of the register provision
+===================================================
+
+The first top on the slices of fda955c (top5-route-6, routing script of bee77b3)
+ended at -119.1 ps setup at SS after routing, where bee77b3's top had met by
+2.5 ps. A copy of the routing script that reports after every repair step, run
+from the same clock-tree database at four threads, showed where it went::
+
+  DIAG slew1:  setup -194.24 hold -14.48
+  DIAG setup1: setup   -5.93 hold -16.54
+  DIAG setup2: setup -303.22 hold -16.54
+  DIAG hold:   setup -303.22 hold  17.74
+  DIAG gr2:    setup -274.24 hold  17.41
+
+The second slew repair (scan enable free) put a chain of slew buffers on the
+packer's ``buffer`` register, whose net fans out over about 100 um of the spine,
+and took ``u_packer.flush_addr[10]`` to -303 ps. The setup repair behind it
+reached -5.9 ps and was then taken back as a whole:
+
+  [INFO RSZ-9930] The repair is taken back (WNS -5.929, TNS -128.8, area -0.1%): it cost hold slack.
+
+An end of the west texture stage (``u_texture_west.out_valid``) had missed hold
+by 16.5 ps since the first setup repair, and the second repair made it no better.
+With hold repaired ahead of the last setup repair (5a241b1) the repair stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - bee77b3's order
+     - Hold first (5a241b1)
+   * - After the last setup repair (global routes)
+     - -303.2 ps
+     - +1.8 ps
+   * - After detailed routing, extracted
+     - -118.7 ps setup, +9.2 ps hold
+     - +27.0 ps setup, +13.6 ps hold
+
+The same order at four threads gave +27.7 ps and +10.9 ps. The hold repair now
+adds 6,918 buffers at the 30 ps margin, against 5,565 on bee77b3's top.
+
+The global route after the repairs, from which detailed routing starts, ends
+with one M2 edge at the east edge (462.3, 161.3 um, among the flush and AXI
+pins) one track over its adjusted capacity, with free tracks beside it. The
+first global route has no overflow, and detailed routing ends with no violation.
+This edge was not removed, and it stays listed as open.
