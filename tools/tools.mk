@@ -56,6 +56,10 @@ EQUIVALENCE_CONSTANTS ?= scan_en: 0
 EQUIVALENCE_RESETS ?=
 EQUIVALENCE_RESET_CYCLES ?= 16
 
+# What is claimed of free registers: replace (each power-up of the netlist acts
+# as one of the RTL), or reset (both designs alike after the reset above)
+EQUIVALENCE_MODE ?= replace
+
 # $(call run_equivalence,BLOCK,FOLDER,NETLIST,STAGES,RTL,MACRO_LIBS)
 # Macro views are read from copies in the folder, since a view of another build
 # may lie behind a symbolic link.
@@ -73,7 +77,7 @@ python3 tools/drop_ports.py $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--port $(
   echo "verilog_design1_top: $(1)"; \
   echo "verilog_design2_top: $(1)"; \
   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIB_FILES) $(addprefix in/libraries/,$(notdir $(6)))))]"; \
-  echo "mode: replace"; \
+  echo "mode: $(EQUIVALENCE_MODE)"; \
   echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
   echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_CLOCKS)))]"; \
