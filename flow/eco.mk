@@ -150,8 +150,10 @@ $(TOP_A1_DIR)/equiv/report.json: $(TOP_A1_DIR)/final.v $(A1_TOP_SYNTH)/synth.v $
 	$(call run_equivalence,hac_top,$(TOP_A1_DIR)/equiv,$(TOP_A1_DIR)/final.v,$(A1_TOP_SYNTH)/stages,$(A1_TOP_RTL_FILES),$(SLICE_A1_LIB_SLOW))
 
 # From any power-up the search finds no relation between the top's registers
-# and ends without an answer, so the top's proof starts from both resets
+# and ends without an answer, so the top's proof starts from both resets and
+# claims both designs alike after them (in one-way mode it found no answer)
 $(TOP_A1_DIR)/equiv/report.json: EQUIVALENCE_RESETS = core_rst_n=0 cfg_rst_n=0
+$(TOP_A1_DIR)/equiv/report.json: EQUIVALENCE_MODE = reset
 
 .PHONY: slice-a1-equiv top-a1-equiv
 slice-a1-equiv: $(SLICE_A1_DIR)/equiv/report.json
