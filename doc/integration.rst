@@ -8,11 +8,17 @@ leaves the outline, the pins, the supply grid and the clock tree as they are. Th
 gives what the chip needs to place, power, clock and time the block in either revision.
 
 Each figure names the run that made it, and the table in Runs gives their commits. The
-five-light sign-off runs, slice5-signoff-2 and top5-signoff-1, are the latest recorded ones.
-The A0 layout is being rebuilt with small provisions for A1 (a tie cell in each merge lane
-and two kept nets in the top), so their figures will be replaced by those of the rebuilt
-layout. The slice is signed off. The top is not yet, because its ``levels`` check is still
-open in ``signoff/pending``.
+figures of A0 and A1 come from ``make -j2 signoff`` on a clean clone of 355b80e, which
+rebuilt both revisions at both levels and ran the sign-off command on both slices
+(slice-signoff-355b80e, slice-a1-signoff-355b80e). The same clone, brought to 8f1abc9, which
+adds only rows to ``signoff/pending``, ran the slice again and both tops
+(slice-signoff-8f1abc9, top-signoff-8f1abc9, top-a1-signoff-8f1abc9) on the same layouts.
+No level is signed off. The slice's run is OPEN on its mutants check (a bench case that
+reaches one lane only, ``signoff/pending``), A1's slice is OPEN on the frozen check's M1 item
+(a fault of the command, with the project's own layer comparison standing in), A1's top is
+OPEN on that item, on the drop check (a fault of the command) and on ``levels``, which reads
+A1's open slice run, and A0's top run ended FAIL on ``levels`` because the slice's second run
+was still being made when it read that run. A second top run is being made.
 
 Placement
 ---------
@@ -25,14 +31,14 @@ Placement
      - Run
    * - Die
      - 467.1 x 309.42 um (144,530 um2)
-     - top5-signoff-1
+     - top-signoff-8f1abc9
    * - Core
      - the whole height, and 0.864 um short of the west and east edges
      -
    * - Slices
      - two rows of four, the south row R0 and the north row MX, 8.1 um channels and a
        75.06 um spine between the rows
-     - check-channel_width on top5-route-3
+     - check-channel_width on 355b80e
    * - Signal pins
      - west and east edges, on M4 and M6, between 1 um above the south slices and 1 um
        below the north ones
@@ -99,8 +105,8 @@ floorplan, "Power grid") are:
      - not used
 
 The block may lose 2.5% of the supply on each rail in static drop, 1.5% in the slice and
-1.0% in the top. Each level was judged on its own, static, at TT (0.7 V), with ideal supplies
-on its own supply pins and the power of the testbench's workload run:
+1.0% in the top. Each level was judged on its own, static, at TT (0.7 V), with the power of
+the testbench's workload run:
 
 .. list-table::
    :header-rows: 1
@@ -114,44 +120,44 @@ on its own supply pins and the power of the testbench's workload run:
      - Run
    * - Slice
      - 1.5%
-     - 1.01%
-     - 0.94%
-     - its M6 straps
-     - 100.9 mW, 85.8 mW of it the register files' stated figure
-     - slice5-signoff-2
-   * - Top
+     - 0.83%
+     - 0.84%
+     - the 220 points of each net where the top's M7 straps cross the slice's M6 pins
+     - 100.9 mW (144 mA), 85.8 mW of it the register files' stated figure
+     - slice-signoff-8f1abc9
+   * - Top, own cells
      - 1.0%
-     - 0.69%
-     - 0.65%
-     - its M7 straps
-     - 21.8 mW, the top's own cells
-     - top5-signoff-1
+     - 0.51%
+     - 0.52%
+     - its M7 straps, along their length
+     - 22.0 mW (31 mA) of its own cells, with the slices drawing 807 mW through its straps
+     - check-ir_top_cells on top-signoff-8f1abc9
    * - Both, worst drops added
      - 2.5%
-     - 1.70%
+     - 1.36%
      -
      -
      -
-     - check-ir_drop_sum after slice5-signoff-1 and top5-signoff-1
+     - check-ir_drop_sum on 355b80e
 
 The chip must hold the M7 straps at the supply along their length, and its own drop down to
-M7 comes out of the chip's budget. Note that the slices' Liberty views carry no power data,
-so the top's figure is the drop of its own cells alone. The current of the eight slices
-(100.9 mW each on the workload) through the top's M7 straps and V6 arrays is in neither
-figure, and the sum is not a bound on the drop at a slice's cells. A flat analysis of the
-block with the slices' power has not been run, nor has any dynamic analysis.
+M7 comes out of the chip's budget. Sign-off's drop check at the top draws each slice's whole
+current from one node of each supply pin at the slice's centre, and reads 3.47% (top-a1-signoff-8f1abc9) on VDD,
+nearly all of it in a single M6 strap of the slice. That item stays open as a fault of the
+command (``signoff/pending``), and the top's own cells are read from the same run's
+voltages in its place. The drop of the top's M7 straps at the landings under the slices'
+current is in neither figure, so the sum is an estimate and not a bound. No flat or dynamic
+analysis has been run.
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.2 GHz (833 ps at SS), with 25 ps of setup and 8 ps of hold
-uncertainty and 5% OCV. The block's tree clocks the top's registers about 461 ps after the
-pin at SS (433.2 to 473.0 ps) and the slices' clock pins about 205 ps earlier
-(top-route-1, four lights). The figures at five lights will come from the rebuilt A0
-layout. The port budgets count from the mean arrival at the block's registers, so the
+uncertainty and 5% OCV. The block's tree clocks its registers 487.5 ps after the pin at SS, 357.7 ps
+at TT and 282.0 ps at FF, with 25.9 ps of skew among them (top-signoff-8f1abc9). The port budgets count from the mean arrival at the block's registers, so the
 chip's tree must reach the block's ``core_clk`` pin earlier than the neighbours' registers by
 the block's insertion delay, which the Liberty views give. The registers on port paths lie
-within 11.9 ps of the mean at SS (top5-signoff-1).
+within 16.4 ps of the mean at SS (top-signoff-8f1abc9).
 
 ``cfg_clk`` is made inside from ``core_clk`` by one clock gate (``u_cfg_gate.u_cell``) with
 ``cfg_clk_en`` as its enable and ``scan_en`` as its test enable. It rises on those
@@ -167,8 +173,7 @@ timed paths. AXI4-Lite is timed on ``cfg_clk``. The chip must:
 * clock the AXI4-Lite master from a clock gate of its own on the same ``core_clk``, enabled
   by the same ``cfg_clk_en``, so that master and block share their ``cfg_clk`` edges. With the
   opposite phase each AXI4-Lite path would get half of the time that its budget assumes.
-* balance the master's gated clock against the block's ``cfg_clk`` registers (458.1 ps after
-  the pin at SS in top-route-1, four lights).
+* balance the master's gated clock against the block's ``cfg_clk`` registers (482.8 ps after the pin at SS in top-signoff-8f1abc9).
 
 The constraints define ``cfg_clk`` as a clock generated at ``u_cfg_gate.u_cell/GCLK`` from
 edges 1, 2 and 5 of ``core_clk`` in the functional mode, so flat timing of the block from its
@@ -360,19 +365,19 @@ every flop and the shift patterns must allow for it. The lengths are:
      - 5,940
      - not built
      - slice5-place-3
-   * - A0 at five lights
-     - to follow
-     - to follow
-     - placement checks of the rebuilt A0 layout
+   * - A0 and A1 at five lights
+     - 6,018 (5,937 and the 81 spare flops)
+     - 682 behind slice 0, 683 behind each other
+     - the layouts of 355b80e (scan chain stitching in the flow's logs)
 
 Views
 -----
 
-``make handoff`` builds both levels to their final layouts and views and copies them to
-``build/handoff/hac_top`` and ``build/handoff/hac_slice``. The chip uses ``hac_top``, and the
-slice's views come along because the top's netlist, SPEF and Liberty views treat the slices as
-blocks of their own. No hand-off package of the five-light layout is recorded in the runs, so
-the first one will come from the rebuilt A0 layout.
+``make handoff`` builds both revisions at both levels to their final layouts and views and
+copies them to ``build/handoff/a0/LEVEL`` and ``build/handoff/a1/LEVEL``, with A1's patches and
+ECO scripts in ``build/handoff/a1/eco``. The chip uses ``hac_top``, and the slice's views come
+along because the top's netlist, SPEF and Liberty views treat the slices as blocks of their
+own. A1's views are written again from A1's databases by the same scripts.
 
 .. list-table::
    :header-rows: 1
@@ -433,20 +438,20 @@ written with that typical view loaded. The figures that rest on it are therefore
      - Value
      - Run
    * - Slice setup at SS, hold at FF
-     - +27.1 ps, +8.8 ps
-     - slice5-signoff-2
+     - +22.2 ps, +9.2 ps
+     - slice-signoff-8f1abc9
    * - The slice's Liberty views, and the top's setup at SS and hold at FF timed through them
-     - +14.1 ps, +20.0 ps
-     - top5-signoff-1
+     - +24.2 ps, +8.6 ps
+     - top-signoff-8f1abc9
    * - Flat timing across both levels, setup at SS and hold at FF
-     - +6.8 ps, +9.0 ps
-     - check-flat_timing on top5-route-3
+     - +15.7 ps, +10.0 ps
+     - check-flat_timing on 355b80e
    * - Slice power on the workload at TT
      - 100.9 mW, 85.8 mW of it the register files' stated figure
-     - slice5-signoff-2
+     - slice-signoff-8f1abc9
    * - Slice static drop, VDD and VSS, and the sum of both levels
-     - 1.01%, 0.94%, 1.70%
-     - slice5-signoff-2, check-ir_drop_sum
+     - 0.83%, 0.84%, 1.36%
+     - slice-signoff-8f1abc9, check-ir_drop_sum
    * - Read data of a lane's macro about 240 ps after the edge
      - a planning figure (Sunyani-HAC specification, "Slice: merge lane")
      -
@@ -457,14 +462,16 @@ its inside.
 Revision A1
 -----------
 
-A1 changes metal above M1 alone and uses spare cells that A0 already places. No instance is
+A1 changes metal above M1 alone and uses cells that A0 already places. No instance is
 added, moved or resized, and the clock tree is not touched, so A1 has A0's outline, pins,
 supply grid and all masks through M1. Each of the two changes uses at most 30 spare gates at
 its level:
 
 * In each lane of each slice, a merge write-back takes the lane's write port ahead of a
   declaration while the lane's ingress queue holds three or more results (entry 2 of the
-  queue valid). Declarations go first otherwise, as in A0.
+  queue valid). Declarations go first otherwise, as in A0. A0 gates that bit with a register
+  that holds 0, and A1 moves the register's one load in each lane onto the bit's own
+  register, so this change uses no spare cell.
 * In the top, ``STATUS`` bit 6 (``TARGET_FLUSHING``) becomes a sticky flag that is set when
   a raster beat is offered for a new tile while that tile's buffer is still flushing.
 
@@ -518,14 +525,8 @@ The constraints are those of A0. The flag's new paths are ordinary single-cycle 
 bit 6 on an edge that both clocks share, and ``axi_wdata[6]`` into bit 6 under the AXI4-Lite
 budget. All views of A1 are written again from A1's database.
 
-Figures of A1 (to follow)
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-**No A1 figure is recorded yet.** The rows below will be filled from A1's own runs. A0 has
-spare cells of 2.17% of the slice's cells and 2.10% of the top's (check-spares_slice and
-check-spares_top on 41b2267). The logic as written takes five spare cells in the slice, one
-inverter a lane, and ten in the top (Sunyani-HAC specification, "Revision A1"), and the change
-runs give the cells used.
+Figures of A1
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -535,32 +536,38 @@ runs give the cells used.
      - Top
      - Run that gives it
    * - Spare gates used by the change, of 30
-     - to follow
-     - to follow
-     - A1 change run of each level
-   * - Spare cells left after A1
-     - to follow
-     - to follow
-     - A1 change run of each level
+     - 0
+     - 14 (3 scan flops, 5 BUFx2, 3 AO22x1, 2 NOR2x1, 1 INVx1)
+     - ``make a1-spares`` on 355b80e
+   * - Spare cells left after A1, of each kind
+     - 81 of each of the nine kinds
+     - SDFHx1 101, AO22x1 89, AOI22x1 92, BUFx2 87, INVx1 91, NAND2x1 92, NOR2x1 90,
+       OAI22x1 92, XOR2x1 92
+     - ``make a1-spares`` on 355b80e
    * - Setup slack at SS, hold slack at FF
-     - to follow
-     - to follow
-     - A1 sign-off run of each level
+     - +22.2 ps, +9.2 ps
+     - +24.5 ps, +8.6 ps
+     - slice-a1-signoff-355b80e, top-a1-signoff-8f1abc9
+   * - Drawn layers through M1 against A0
+     - no difference (18 layers)
+     - no difference (19 layers)
+     - ``make a1-frozen-layers`` on 355b80e
    * - Hand-off views
-     - to follow
-     - to follow
-     - views written from A1's databases
+     - written from A1's databases
+     - written from A1's databases
+     - ``make handoff``
 
 Open points
 -----------
 
-* The top is not signed off until its ``levels`` check passes in a whole run
-  (``signoff/pending``).
-* The top's drop leaves out the slices' current, and no dynamic drop was analysed ("Power").
-* Sign-off's DRC of the top covered 292 of the die's 1,457 windows (top5-signoff-1), so the
-  chip's DRC must take the block in full.
-* The M7 supply straps reach 9 nm past the south and north die edges (y = -0.009 um to
-  309.429 um) in the final database of top5-route-3, which top5-signoff-1 judged. The chip
-  must allow for this at those edges.
-* No hand-off package and no Liberty view of the top has been written from a five-light
-  layout.
+* No level of either revision is signed off (``signoff/pending`` and the verdicts above).
+  The release has not been made.
+* The top's drop check draws each slice's current at the slice's centre (a fault of the
+  command); the project's checks read 0.51% for the top's own cells and 1.36% summed.
+  No flat or dynamic drop analysis was run ("Power").
+* The mutants checks of A0 (slice and top) miss their shares, because the bench's A0 order
+  case floods one lane of slice 0 only.
+* The top's global route ahead of detailed routing leaves one M2 edge one track over its
+  adjusted capacity at the east edge, which detailed routing clears.
+* Sign-off's DRC of the top covered part of the die's windows, so the chip's DRC must take
+  the block in full.

@@ -372,6 +372,59 @@ more than the estimate, which the spare cells need. The routed slice fills 61.9%
 either end, 467.1 um, and two slice rows with a 75.06 um spine between them, 309.42 um, so
 1.51:1 (Top-level floorplan).
 
+Power and drop
+--------------
+
+The block may lose 2.5% of the supply on each rail in static drop, 1.5% in the slice and
+1.0% in the top. Each level is judged by sign-off's drop check on its own grid, static, at TT
+(0.7 V), with the power of the testbench's workload run (``+test=workload +seed=1``). The
+register files have no power model beyond their Liberty figure, so each counts with that
+figure plus the 2 mW that the limits add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power, and the current it draws at 0.7 V
+     - Where the grid is fed
+     - VDD
+     - VSS
+     - Run
+   * - Slice
+     - 100.9 mW (85.8 mW of it the ten register files), 144 mA
+     - the 220 points of each net where the top's M7 straps cross the slice's M6 supply
+       pins (``scripts/landing_points.py``)
+     - 0.83%
+     - 0.84%
+     - slice-signoff-8f1abc9
+   * - Top, own cells
+     - 22.0 mW of its own cells (31 mA), with each slice drawing its 100.9 mW through the
+       top's straps
+     - the top's M7 straps, along their whole length
+     - 0.51%
+     - 0.52%
+     - ``check-ir_top_cells`` on top-a1-signoff-8f1abc9 (A0's grid)
+   * - Sum of the two
+     -
+     -
+     - 1.36% (0.84% and 0.52%), limit 2.5%
+     -
+     - ``check-ir_drop_sum``
+
+The slice's figure includes the drop along its M6 straps between the top's landings, with
+the cells' own spread of current. Sign-off's drop check at the top draws each slice's whole
+current from one node of each supply pin at the slice's centre, which sends it along a single
+0.288 um M6 strap and reads far more than either level's metal does (3.47% on VDD in
+top-a1-signoff-8f1abc9). That item stays open as a fault of the command, and the project's check
+``check-ir_top_cells`` reads the top's own cells from the same run's voltages in its place.
+A1 changes no supply metal, so A1's top run judges A0's grid too. The top's A0 run of 8f1abc9
+counted the slices at 0 W, because it ran beside the slice's second run, whose report was
+not yet written, so its passing drop check says nothing.
+The sum adds the slice's worst drop to the worst of the top's own cells. It leaves out the
+drop of the top's M7 straps at the landing points under the slices' current, which only the
+lumped check sees, so it is an estimate and not a bound. No flat or dynamic analysis has been
+run.
+
 RTL freeze
 ----------
 

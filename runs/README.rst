@@ -442,3 +442,53 @@ run. Runs that stopped before extraction were not timed.
      - 0
      - 0
      - 12,921 (die), 61.8%
+   * - slice-signoff-355b80e (``signoff-355b80e.rst``)
+     - 2026-12-23
+     - 355b80e
+     - sign-off (failed: mutants)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-signoff-355b80e (``signoff-355b80e.rst``)
+     - 2026-12-23
+     - 355b80e
+     - sign-off (open: frozen M1, tool)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-signoff-8f1abc9 (``signoff-355b80e.rst``)
+     - 2026-12-23
+     - 8f1abc9 (layouts of 355b80e)
+     - sign-off (open: mutants)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - top-signoff-8f1abc9 (``signoff-355b80e.rst``)
+     - 2026-12-23
+     - 8f1abc9 (layouts of 355b80e)
+     - sign-off (failed: levels; open: mutants)
+     - 24.2
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%
+   * - top-a1-signoff-8f1abc9 (``signoff-355b80e.rst``)
+     - 2026-12-23
+     - 8f1abc9 (layouts of 355b80e)
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 24.5
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%
