@@ -60,6 +60,9 @@ EQUIVALENCE_RESET_CYCLES ?= 16
 # as one of the RTL), or reset (both designs alike after the reset above)
 EQUIVALENCE_MODE ?= replace
 
+# Threads of the search, which follow THREADS unless a rule sets them
+EQUIVALENCE_THREADS ?= $(THREADS)
+
 # $(call run_equivalence,BLOCK,FOLDER,NETLIST,STAGES,RTL,MACRO_LIBS)
 # Macro views are read from copies in the folder, since a view of another build
 # may lie behind a symbolic link.
@@ -85,7 +88,7 @@ python3 tools/drop_ports.py $(foreach port,$(EQUIVALENCE_SCAN_OUTPUTS),--port $(
   $(if $(strip $(EQUIVALENCE_RESETS)),echo "reset: {$(subst =,: ,$(subst $(eval) ,$(comma) ,$(strip $(EQUIVALENCE_RESETS))))}"; \
   echo "reset_cycles: $(EQUIVALENCE_RESET_CYCLES)";) \
   echo "hints: [in/stages]"; \
-  echo "threads: $(THREADS)"; \
+  echo "threads: $(EQUIVALENCE_THREADS)"; \
   echo "budget_wall_s: $(EQUIVALENCE_BUDGET_S)"; \
   echo "report_json: report.json"; \
   echo "log_file: eqcheck.log"; } > $(2)/job.yaml
