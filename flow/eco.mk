@@ -151,9 +151,11 @@ $(TOP_A1_DIR)/equiv/report.json: $(TOP_A1_DIR)/final.v $(A1_TOP_SYNTH)/synth.v $
 
 # From any power-up the search finds no relation between the top's registers
 # and ends without an answer, so the top's proof starts from both resets and
-# claims both designs alike after them (in one-way mode it found no answer)
+# claims both designs alike after them (in one-way mode it found no answer).
+# Its search found the proof at three threads and not at eight.
 $(TOP_A1_DIR)/equiv/report.json: EQUIVALENCE_RESETS = core_rst_n=0 cfg_rst_n=0
 $(TOP_A1_DIR)/equiv/report.json: EQUIVALENCE_MODE = reset
+$(TOP_A1_DIR)/equiv/report.json: EQUIVALENCE_THREADS = 3
 
 .PHONY: slice-a1-equiv top-a1-equiv
 slice-a1-equiv: $(SLICE_A1_DIR)/equiv/report.json
