@@ -64,3 +64,27 @@ in about ten minutes at three threads, so the A1 top's rule now claims that
 (655efb2). Sign-off's own ``equiv`` and ``rtl`` checks passed on this netlist
 (``signoff run signoff/hac_top_a1.toml --only equiv,rtl``), with 64 of 19,499
 compare points of the error counts resting on random cycles.
+
+Later runs of the same proof on the A1 top of 355b80e's layouts (the same netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Mode, threads
+     - Verdict
+   * - work tree, be9c16c
+     - reset, 3
+     - ``EQUIVALENT (exit 0)`` in about 10 minutes
+   * - CI on a clean clone of 8f1abc9 (loaded machine)
+     - reset, 8
+     - ``INCONCLUSIVE (exit 2)``, search spent at 2,970 s
+   * - work tree, 655efb2
+     - reset, 8
+     - no answer after 14 minutes, stopped
+   * - work tree, 655efb2
+     - reset, 3
+     - ``EQUIVALENT (exit 0)`` in about 12 minutes
+
+The search's outcome depends on its thread count, so the A1 top's rule runs it at three
+threads (a398dab).
