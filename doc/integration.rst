@@ -12,13 +12,14 @@ figures of A0 and A1 come from ``make -j2 signoff`` on a clean clone of 355b80e,
 rebuilt both revisions at both levels and ran the sign-off command on both slices
 (slice-signoff-355b80e, slice-a1-signoff-355b80e). The same clone, brought to 8f1abc9, which
 adds only rows to ``signoff/pending``, ran the slice again and both tops
-(slice-signoff-8f1abc9, top-signoff-8f1abc9, top-a1-signoff-8f1abc9) on the same layouts.
+(slice-signoff-8f1abc9, top-signoff-8f1abc9, top-a1-signoff-8f1abc9) on the same layouts,
+and A0's top once more after the slice's run had ended (top-signoff-8f1abc9-2).
 No level is signed off. The slice's run is OPEN on its mutants check (a bench case that
 reaches one lane only, ``signoff/pending``), A1's slice is OPEN on the frozen check's M1 item
 (a fault of the command, with the project's own layer comparison standing in), A1's top is
 OPEN on that item, on the drop check (a fault of the command) and on ``levels``, which reads
-A1's open slice run, and A0's top run ended FAIL on ``levels`` because the slice's second run
-was still being made when it read that run. A second top run is being made.
+A1's open slice run. A0's top is OPEN on its mutants check, the drop check and ``levels``
+(top-signoff-8f1abc9-2).
 
 Placement
 ---------
@@ -131,7 +132,7 @@ the testbench's workload run:
      - 0.52%
      - its M7 straps, along their length
      - 22.0 mW (31 mA) of its own cells, with the slices drawing 807 mW through its straps
-     - check-ir_top_cells on top-signoff-8f1abc9
+     - check-ir_top_cells on top-signoff-8f1abc9-2
    * - Both, worst drops added
      - 2.5%
      - 1.36%

@@ -417,9 +417,8 @@ current from one node of each supply pin at the slice's centre, which sends it a
 0.288 um M6 strap and reads far more than either level's metal does (3.47% on VDD in
 top-a1-signoff-8f1abc9). That item stays open as a fault of the command, and the project's check
 ``check-ir_top_cells`` reads the top's own cells from the same run's voltages in its place.
-A1 changes no supply metal, so A1's top run judges A0's grid too. The top's A0 run of 8f1abc9
-counted the slices at 0 W, because it ran beside the slice's second run, whose report was
-not yet written, so its passing drop check says nothing.
+A1 changes no supply metal, so A1's top run judges A0's grid too, and A0's top run
+(top-signoff-8f1abc9-2) reads the same 3.47%.
 The sum adds the slice's worst drop to the worst of the top's own cells. It leaves out the
 drop of the top's M7 straps at the landing points under the slices' current, which only the
 lumped check sees, so it is an estimate and not a bound. No flat or dynamic analysis has been

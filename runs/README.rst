@@ -492,3 +492,13 @@ run. Runs that stopped before extraction were not timed.
      - 0 at the first global route, 1 edge over by 1 track at the second
      - 0
      - 144,530 (die), 75.5%
+   * - top-signoff-8f1abc9-2 (``signoff-355b80e.rst``)
+     - 2026-12-23
+     - 8f1abc9 (layouts of 355b80e)
+     - sign-off (open: mutants, drop (tool), levels)
+     - 24.2
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%

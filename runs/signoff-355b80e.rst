@@ -29,8 +29,13 @@ The items that stayed open or failed::
 A0's top read the slice's run while the slice's second run had emptied its folder, so
 ``levels`` found no run and the drop check counted each slice at 0 W (0.52%, which says
 nothing about the slices' current). A1's top ran after its slice's run and reads 3.47%, the
-fault of the command that ``signoff/pending`` lists. A second A0 top run was started on the
-same clone once the slice's run had ended.
+fault of the command that ``signoff/pending`` lists. A second A0 top run, on the
+same clone once the slice's run had ended (top-signoff-8f1abc9-2), ended::
+
+  SIGNOFF OPEN hac_top (not signed off): 25 passed; open: mutants, ir, levels
+
+with ``levels`` reading the slice's open run, the drop check at 3.47% as on A1, and the
+same slack, mutants and clock figures as the first run.
 
 .. list-table:: Figures of the runs
    :header-rows: 1

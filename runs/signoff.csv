@@ -52,7 +52,7 @@ hac_top,exceptions,3
 hac_top,hold_slack_ns,0.008566
 hac_top,max_delays_ns,0.4
 hac_top,period_ns,0.833
-hac_top,power_mw,21.9563
+hac_top,power_mw,829.366
 hac_top,setup_slack_ns,0.024152
 hac_top,synth_cells,18665
 hac_top,timed_endpoints,28194
