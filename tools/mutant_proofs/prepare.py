@@ -39,6 +39,31 @@ MUTANTS = {
         "instance": ("    hac_merge_lane u_merge_lane (",
                      "    hac_merge_lane #(\n      .MUTANT (l == {lane})\n    ) u_merge_lane ("),
     },
+    14: {
+        "module": "hac_hold_low",
+        "slice": 6,
+        "lane": 3,
+        "mode": "replace",
+        "reset": "{}",
+        "clock": "clk",
+        "edits": [
+            ("module hac_hold_low (\n",
+             "module hac_hold_low #(\n  parameter bit MUTANT = 1'b1\n) (\n"),
+            ("  assign low = !low_n;\n",
+             "  assign low = MUTANT ? !1'b1 : !low_n;\n"),
+        ],
+    },
+    24: {
+        "module": "hac_result_arbiter",
+        "reset": "{reset: 1}",
+        "clock": "clk",
+        "edits": [
+            ("module hac_result_arbiter\n  import hac_pkg::*;\n(\n",
+             "module hac_result_arbiter\n  import hac_pkg::*;\n#(\n  parameter bit MUTANT = 1'b1\n) (\n"),
+            ("      lane_has[i] = 4'd0;\n",
+             "      lane_has[i] = MUTANT ? 4'b0010 : 4'd0;\n"),
+        ],
+    },
 }
 
 
@@ -99,7 +124,12 @@ def main():
 
     build(args.rtl, args.out / "golden", args.mutant, args.scope, mutate=False)
     build(args.rtl, args.out / "mutant", args.mutant, args.scope, mutate=True)
-    print(MUTANTS[args.mutant]["module"] if args.scope == "module" else "hac_top")
+    mutant = MUTANTS[args.mutant]
+    # The job's reset, clock and mode, for a module whose ports differ from the
+    # lane's. A module without a reset is proved from every power-up instead.
+    (args.out / "job_ports").write_text(f"{mutant.get('reset', '{rst_n: 0}')}\n{mutant.get('clock', 'clk')}\n"
+                                        f"{mutant.get('mode', 'reset')}\n")
+    print(mutant["module"] if args.scope == "module" else "hac_top")
 
 
 if __name__ == "__main__":

@@ -73,8 +73,15 @@ else
     || { tail -20 "$out/ref.log"; exit 1; }
   cp "$out/synth/synth.v" "$proof/in/net.v"
 fi
+reset=$(sed -n 1p "$out/job_ports")
+clock=$(sed -n 2p "$out/job_ports")
+mode=$(sed -n 3p "$out/job_ports")
 sed -e "s/@TOP@/$top/" -e "s/@THREADS@/$threads/" -e "s/@BUDGET@/$budget/" \
-  "$here/$scope.yaml" > "$proof/job.yaml"
+  -e "s/@RESET@/$reset/" -e "s/@CLOCK@/$clock/" -e "s/@MODE@/$mode/" "$here/$scope.yaml" > "$proof/job.yaml"
+# A proof from every power-up takes no reset
+if [ "$mode" != reset ]; then
+  sed -i -e '/^reset:/d' -e '/^reset_cycles:/d' "$proof/job.yaml"
+fi
 
 # Only exit 0 is a proof
 cd "$proof" && cd -P .
