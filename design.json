@@ -53,7 +53,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 31,
+    "seconds": 35,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",

@@ -46,7 +46,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 28,
+    "seconds": 32,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",

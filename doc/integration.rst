@@ -566,8 +566,9 @@ Open points
 * The top's drop check draws each slice's current at the slice's centre (a fault of the
   command); the project's checks read 0.51% for the top's own cells and 1.36% summed.
   No flat or dynamic drop analysis was run ("Power").
-* The mutants checks of A0 (slice and top) miss their shares, because the bench's A0 order
-  case floods one lane of slice 0 only.
+* The mutants check of A0's top misses its share, 25 of 30 against 26 (bench-mutants-4):
+  two survivors change no output under any input, and three are reached only by A1's order.
+  The slice's check passes since the A0 order case floods every lane of every slice.
 * The top's global route ahead of detailed routing leaves one M2 edge one track over its
   adjusted capacity at the east edge, which detailed routing clears.
 * Sign-off's DRC of the top covered part of the die's windows, so the chip's DRC must take

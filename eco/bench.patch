@@ -354,7 +354,72 @@
    endtask
  
    // Dropped results and beats, their counts and sticky bits. Four quad rows give each tile
-@@ -2197,69 +2431,194 @@
+@@ -2089,9 +2323,9 @@
+   endtask
+ 
+   // Write-port order. Slices 2c and 2c + 1 own columns 2qx and 2qx + 1 of the quads with
+-  // qx mod 4 = c, and each lane of a slice writes every declaration that the slice takes. The
+-  // case floods a lane of a slice while that slice receives declarations, and a lane of the
+-  // slice beside it. Each tile of declarations is also the source of the next phase's results
++  // qx mod 4 = c. The cases feed lane ORDER_LIGHT of slice 0 or 2 while that slice receives
++  // declarations, and lane 0 of the slice beside it. Each tile of declarations is also the
++  // source of the next case's results
+   localparam int ORDER_LIGHT = LIGHTS - 1;
+   localparam int ORDER_RESULTS = 128;
+ 
+@@ -2099,18 +2333,15 @@
+   ray_item_t order_side_items [$];
+   logic [5:0] order_tag;
+ 
+-  // A tile of the quads with qx mod 4 = slice / 2 in quad rows 0 to rows - 1, and with
+-  // empty_column set, the empty quads of that column too. The quads of the slice's column
+-  // numbered first to last expect lane_mask in lane light of slice slice and side_mask in lane
+-  // side_light of the slice beside it (slice ^ 1), and every other record is empty. The results
+-  // go to order_lane_items and order_side_items, and the number of the tile's first beat is
+-  // returned
+-  function automatic int add_order_tile(int rows, int slice, int light, int first, int last, logic [7:0] lane_mask,
+-                                        int side_light, logic [7:0] side_mask, int empty_column = -1);
++  // A tile of the quads with qx mod 4 = column in quad rows 0 to rows - 1, and with
++  // empty_column set, the empty quads of that column too. The quads of column numbered first
++  // to last expect lane_mask in lane ORDER_LIGHT of slice 2 column and side_mask in lane 0 of
++  // the slice beside it, and every other record is empty. The results go to
++  // order_lane_items and order_side_items, and the number of the tile's first beat is returned
++  function automatic int add_order_tile(int rows, int column, int first, int last, logic [7:0] lane_mask,
++                                        logic [7:0] side_mask, int empty_column = -1);
+     int buffer = bench_next_buffer;
+     int first_beat = beats_queued;
+-    int column = slice / 2;
+-    int dx = slice % 2;
+ 
+     order_tag = new_tag(buffer);
+     bench_next_buffer = 1 - buffer;
+@@ -2125,10 +2356,10 @@
+       if (q % 4 != column && q % 4 != empty_column) continue;
+       foreach (masks[p, l]) masks[p][l] = '0;
+       if (chosen) begin
+-        masks[dx][light] = lane_mask;
+-        masks[2 + dx][light] = lane_mask;
+-        masks[1 - dx][side_light] = side_mask;
+-        masks[3 - dx][side_light] = side_mask;
++        masks[0][ORDER_LIGHT] = lane_mask;
++        masks[2][ORDER_LIGHT] = lane_mask;
++        masks[1][0] = side_mask;
++        masks[3][0] = side_mask;
+       end
+       beat = push_quad(q, order_tag, q == 16 * rows - 4 + (column > empty_column ? column : empty_column), masks, 0);
+       for (int k = 0; k < 32 && chosen; k++) begin
+@@ -2136,8 +2367,8 @@
+         int s = k % 8;
+         ray_item_t item;
+         if (!(side ? side_mask[s] : lane_mask[s])) continue;
+-        item.data = make_result(2 * (q % 16) + (side ? 1 - dx : dx), 2 * (q / 16) + (k / 8) % 2,
+-                                side ? side_light : light, s, chance(50), random_distance(), order_tag);
++        item.data = make_result(2 * (q % 16) + side, 2 * (q / 16) + (k / 8) % 2, side ? 0 : ORDER_LIGHT, s,
++                                chance(50), random_distance(), order_tag);
+         item.beat = beat;
+         item.gap = 0;
+         if (side) order_side_items.push_back(item);
+@@ -2200,136 +2431,194 @@
      return longest;
    endfunction
  
@@ -364,9 +429,28 @@
 -  // 40 cycles or more once the slice's credits run out, so the limit sits well between the two
 -  localparam int ORDER_WAIT_LIMIT = 12;
 -
--  // Phase 1 feeds slice 0's lane from port 0 alone, phase 2 floods it from ports 0 and 1 while
--  // ports 2 and 3 feed lane 0 of slice 1. Each phase declares a tile meanwhile, whose beats
--  // must all be taken before the lane's last result
+-  // Phase 1 feeds lane ORDER_LIGHT of slice 0 from port 0 alone. Each later phase floods one
+-  // lane from ports 0 and 1 and a lane of the slice beside it from ports 2 and 3, while the
+-  // next tile declares their column. There are 2 x LIGHTS phases a column: ports 0 and 1 take
+-  // each lane of both slices in turn, from the last light down, and ports 2 and 3 the lane of
+-  // the next light (light 0 after the last) in the other slice. Every lane is so flooded in two
+-  // phases, and from three lights on beside two different lanes, so a lane that lets its
+-  // merges go first is the one lane that its failing phases share
+-  localparam int ORDER_PHASES = 1 + SLICES * LIGHTS;
+-
+-  // The lanes that phase floods from ports 0 and 1 (slice, light) and from ports 2 and 3
+-  // (slice ^ 1, side_light), from phase 2 on
+-  function automatic void order_lanes(int phase, output int slice, output int light, output int side_light);
+-    int j = phase - 2;
+-    int r = j % (2 * LIGHTS);
+-    slice = 2 * (j / (2 * LIGHTS)) + r % 2;
+-    light = LIGHTS - 1 - r / 2;
+-    side_light = (light + 1) % LIGHTS;
+-  endfunction
+-
+-  // Each phase declares a tile meanwhile, whose beats must all be taken before the last result
+-  // of each flooded lane. The tile's own column holds the next phase's results, and the empty
+-  // quads of this phase's column follow where the two differ
 -  task automatic order_a0_case();
 +  // One result a cycle on port 0 keeps one result in slice 0's lane. The stream's first
 +  // declaration meets one and then two waiting and is written, which leaves three waiting, and
@@ -376,34 +460,100 @@
 +  // order, so that no release takes the read slot and empties E2 until the last ones
 +  task automatic order_switch_case();
      logic [5:0] lane_tag;
+-    int slice;
+-    int light;
+-    int side_light;
+-    int next_slice;
+-    int next_light;
+-    int next_side_light;
      int first_beat;
      int cycles [$];
 -    int side [$];
+-    int last_result;
      int taken;
      int gap;
      int gap_end;
- 
--    for (int phase = 1; phase <= 2; phase++) begin
+-    string lanes;
+-    int failed_phases [$];
+-    int failed_count [int];
+-
+-    for (int phase = 1; phase <= ORDER_PHASES; phase++) begin
 -      if (phase == 1) begin
+-        slice = 0;
+-        light = ORDER_LIGHT;
+-        side_light = 0;
 -        side_ports = 4'b1110;
--        void'(add_order_tile(2, 0, 0, 255, 8'hFF, 8'h00));
+-        void'(add_order_tile(2, slice, light, 0, 255, 8'hFF, side_light, 8'h00));
 -        lane_tag = order_tag;
 -        launch_order_results(order_lane_items, ray_queue, beats_queued - 1);
 -        result_log.delete();
 -        log_results = 1;
 -        while (beats_accepted < beats_queued) tick();
 -        ticks(40);
--        first_beat = add_order_tile(4, 0, 0, 7, 8'hFF, 8'hFF);
 -      end else begin
 -        lane_tag = order_tag;
 -        side_ports = 4'b1100;
 -        launch_order_results(order_lane_items, ray_queue, beats_queued);
 -        launch_order_results(order_side_items, side_queue, beats_queued);
--        first_beat = add_order_tile(4, 1, 0, 7, 8'hFF, 8'h00, 0);
 -        result_log.delete();
 -      end
+-
+-      // The next phase's tile, and after the last phase one for lane ORDER_LIGHT of slice 0
+-      if (phase < ORDER_PHASES) order_lanes(phase + 1, next_slice, next_light, next_side_light);
+-      else begin
+-        next_slice = 0;
+-        next_light = ORDER_LIGHT;
+-        next_side_light = 0;
+-      end
+-      first_beat = add_order_tile(4, next_slice, next_light, 0, 7, 8'hFF, next_side_light,
+-                                  phase < ORDER_PHASES ? 8'hFF : 8'h00,
+-                                  next_slice / 2 != slice / 2 ? slice / 2 : -1);
 -      while (ray_queue.size() != 0 || side_queue.size() != 0 || res_valid != '0) tick();
 -      ticks(60);
+ 
+-      lane_cycles(lane_tag, slice, light, cycles);
+-      lane_cycles(lane_tag, slice ^ 1, side_light, side);
+-      lanes = phase == 1 ? $sformatf("slice %0d lane %0d from port 0", slice, light)
+-                         : $sformatf("slice %0d lane %0d from ports 0 and 1 and slice %0d lane %0d from ports 2 and 3",
+-                                     slice, light, slice ^ 1, side_light);
+-      if (cycles.size() != ORDER_RESULTS || side.size() != (phase == 1 ? 0 : ORDER_RESULTS)) begin
+-        fail($sformatf("write order phase %0d, %s: %0d and %0d results taken", phase, lanes, cycles.size(),
+-                       side.size()));
+-      end else begin
+-        last_result = (side.size() != 0 && side[$] < cycles[$]) ? side[$] : cycles[$];
+-        taken = beats_taken(first_beat, beats_queued - 1, 0, last_result);
+-        gap = longest_gap(first_beat, beats_queued - 1, 0, cycle, gap_end);
+-        $display("write order phase %0d, %s: %0d of %0d beats taken by the floods' last result, %0d results in %0d cycles, longest raster wait %0d cycles",
+-                 phase, lanes, taken, beats_queued - first_beat, ORDER_RESULTS, cycles[$] - cycles[0], gap);
+-        if (taken != beats_queued - first_beat || gap > ORDER_WAIT_LIMIT) begin
+-          failed_phases.push_back(phase);
+-          failed_count[8 * slice + light]++;
+-          if (phase > 1) failed_count[8 * (slice ^ 1) + side_light]++;
+-        end
+-        if (taken != beats_queued - first_beat)
+-          fail($sformatf("write order phase %0d, %s: raster port took %0d of %0d beats by the floods' last result, so merges went first",
+-                         phase, lanes, taken, beats_queued - first_beat));
+-        if (gap > ORDER_WAIT_LIMIT)
+-          fail($sformatf("write order phase %0d, %s: raster port waited %0d cycles while the lanes merged, limit %0d",
+-                         phase, lanes, gap, ORDER_WAIT_LIMIT));
+-      end
+-      slice = next_slice;
+-      light = next_light;
+-      side_light = next_side_light;
+-    end
+-
+-    // The lanes flooded in every failing phase
+-    if (failed_phases.size() > 1) begin
+-      string phases = $sformatf("%0d", failed_phases[0]);
+-      string shared = "";
+-      for (int i = 1; i < failed_phases.size(); i++) phases = $sformatf("%s, %0d", phases, failed_phases[i]);
+-      foreach (failed_count[lane]) begin
+-        if (failed_count[lane] != failed_phases.size()) continue;
+-        if (shared.len() != 0) shared = {shared, " and "};
+-        shared = {shared, $sformatf("slice %0d lane %0d", lane / 8, lane % 8)};
+-      end
+-      if (shared.len() == 0) shared = "no one lane";
+-      fail($sformatf("write order: merges went first in %s, flooded in each of the failing phases %s", shared, phases));
 +    side_ports = 4'b1110;
 +    first_beat = add_order_tile(2, 0, 0, 255, 8'hFF, 8'h00);
 +    lane_tag = order_tag;
@@ -427,24 +577,7 @@
 +             taken, gap, gap_end - cycles[$]);
 +    log_results = 0;
 +  endtask
- 
--      lane_cycles(lane_tag, 0, ORDER_LIGHT, cycles);
--      lane_cycles(lane_tag, 1, 0, side);
--      if (cycles.size() != ORDER_RESULTS || side.size() != (phase == 2 ? ORDER_RESULTS : 0)) begin
--        fail($sformatf("write order phase %0d: %0d and %0d results of the two lanes taken", phase, cycles.size(),
--                       side.size()));
--        continue;
--      end
--      taken = beats_taken(first_beat, beats_queued - 1, 0, cycles[$]);
--      gap = longest_gap(first_beat, beats_queued - 1, 0, cycle, gap_end);
--      $display("write order phase %0d: %0d of %0d beats taken by the lane's last result, %0d results in %0d cycles, longest raster wait %0d cycles",
--               phase, taken, beats_queued - first_beat, ORDER_RESULTS, cycles[$] - cycles[0], gap);
--      if (taken != beats_queued - first_beat)
--        fail($sformatf("write order phase %0d: raster port took %0d of %0d beats while the lane merged, so merges went first",
--                       phase, taken, beats_queued - first_beat));
--      if (gap > ORDER_WAIT_LIMIT)
--        fail($sformatf("write order phase %0d: raster port waited %0d cycles while the lane merged, limit %0d",
--                       phase, gap, ORDER_WAIT_LIMIT));
++
 +  // Ports 0 and 1 flood slice 0's lane with 128 results of the previous tile while the next
 +  // tile declares slice 0's column, and slice 2's with the next case's results. The lane keeps
 +  // three waiting and merges one result a cycle, so its declarations wait, the slice's
@@ -486,7 +619,8 @@
      end
 +    log_results = 0;
 +  endtask
-+
+ 
+-    // Results of the last tile
 +  // The accepted result equal to data, or -1
 +  function automatic int accepted_cycle(logic [39:0] data);
 +    foreach (result_log[i]) if (result_log[i].data == data) return result_log[i].cycle;
@@ -505,8 +639,7 @@
 +    ray_item_t held [2];
 +    int stream_first;
 +    int cycles [$];
- 
--    // Results of the last tile
++
 +    stream_first = add_order_tile(4, 1, 0, 7, lane_mask, 8'h00);
 +    foreach (order_lane_items[k]) begin
 +      logic [39:0] data = order_lane_items[k].data;
@@ -599,7 +732,7 @@
      drain();
    endtask
  
-@@ -2333,8 +2692,11 @@
+@@ -2403,8 +2692,11 @@
      queue_tile();
      drain();
  
@@ -613,7 +746,7 @@
    endtask
  
    // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
-@@ -2458,6 +2820,11 @@
+@@ -2528,6 +2820,11 @@
      cfg_abort_edge = 0;
      reset_access_pending = 0;
      reset_access_result = '0;
@@ -625,7 +758,7 @@
      res_valid = '0;
      foreach (res_data[p]) res_data[p] = '0;
      rast_valid = 0;
-@@ -2502,8 +2869,11 @@
+@@ -2572,8 +2869,11 @@
      beats_accepted = 0;
      last_raster_cycle = 0;
      bench_next_buffer = 0;
