@@ -25,16 +25,18 @@
  
    // Cycle of every accepted beat and, while log_results is set, every accepted result
    typedef struct {
-@@ -230,6 +241,8 @@
+@@ -229,8 +240,9 @@
+   // Tile memory side
    int flush_percent;
    int flush_hold_until;
+-  bit flush_hold_last;                 // holds each tile's last flush beat
    int flush_period;
 +  bit hold_last_flush;
 +  int last_flush_cycle;
    int tile_done_cycle [$];
    int last_result_cycle [2][1024];
    longint flush_latency_sum;
-@@ -741,6 +754,7 @@
+@@ -742,6 +754,7 @@
      if ({got[31:10], got[7:0]} !== {r_expected[31:10], r_expected[7:0]}) begin
        fail($sformatf("STATUS read %h, expected %h in bits other than 9:8", got, r_expected));
      end
@@ -42,7 +44,7 @@
      matched = 0;
      for (int c = r_history_from; c <= cycle; c++) begin
        if (c >= 0 && open_history[c % 64] === got[9:8]) matched = 1;
-@@ -1015,12 +1029,13 @@
+@@ -1016,12 +1029,13 @@
        add_tile();
      end
  
@@ -58,16 +60,17 @@
          rast_valid = 1;
          rast_data = raster_queue[0].data;
        end
-@@ -1070,6 +1085,8 @@
+@@ -1071,7 +1085,8 @@
      if (!first_reset_done || flush_hold_until > cycle) flush_ready = 0;
      else if (flush_period > 0) flush_ready = (cycle % flush_period == 0);
      else flush_ready = chance(flush_percent);
+-    if (flush_hold_last && model.flush_beat == 511) flush_ready = 0;
 +    if (hold_last_flush && flush_after[272] === 1'b1 && flush_after[0] === 1'b1 && cycle != last_flush_cycle)
 +      flush_ready = 0;
  
      // A probe closes once its window has passed
      if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + probe_queue[0].window) begin
-@@ -1116,6 +1133,16 @@
+@@ -1118,6 +1133,16 @@
      end
    endfunction
  
@@ -84,7 +87,7 @@
    // The model follows each domain into reset once its logic is held there
    function automatic void reset_actions();
      if (core_fall_edge >= 0 && core_fall_edge == core_quiet_edge) begin
-@@ -1133,6 +1160,7 @@
+@@ -1135,6 +1160,7 @@
          core_fall_edge = 0;
          core_rise_edge = -1;
          core_quiet_edge = random_below(4);
@@ -92,7 +95,7 @@
          if (core_quiet_edge == 0) begin
            core_quiet = 1;
            clear_core_traffic();
-@@ -1197,11 +1225,13 @@
+@@ -1199,11 +1225,13 @@
        reset_edge_checks();
        if (core_rst_n === 1'b1 || core_fall_edge <= 5) core_edge();
        if (cfg_edge) axi_edge();
@@ -106,7 +109,7 @@
        texture_drive();
        if (cfg_edge) axi_drive();
        cfg_clk_en = ~cfg_clk_en;
-@@ -1270,6 +1300,8 @@
+@@ -1272,6 +1300,8 @@
      $display("results %0d, flush beats %0d, tiles %0d, texture beats %0d, AXI reads %0d writes %0d",
               results_accepted, model.beats_flushed, model.tiles_completed, tex_beats_checked,
               axi_reads_done, axi_writes_done);
@@ -115,7 +118,7 @@
      $display("errors counted: light %0d tile %0d undeclared %0d unexpected %0d duplicate %0d raster %0d",
               model.errors_total[0], model.errors_total[1], model.errors_total[2],
               model.errors_total[3], model.errors_total[4], model.errors_total[5]);
-@@ -1378,6 +1410,8 @@
+@@ -1380,6 +1410,8 @@
        wait_axi();
        axi_write(ADDR_CONTROL, 0);
        axi_read(ADDR_COUNTER);
@@ -124,7 +127,7 @@
        wait_axi();
        ticks(random_below(2));
  
-@@ -1390,6 +1424,7 @@
+@@ -1392,6 +1424,7 @@
        if (core) core_pin_next = 0;
        if (cfg) cfg_pin_next = 0;
        tick();
@@ -132,7 +135,7 @@
        axi_read(ADDR_CONTROL);
        axi_read(ADDR_STATUS);
        ticks(15);
-@@ -1414,6 +1449,202 @@
+@@ -1416,6 +1449,202 @@
      tiles_to_feed = 2;
    endtask
  
@@ -335,7 +338,7 @@
    // Registers and their access rules
    task automatic test_axi();
      axi_result_t found;
-@@ -1452,7 +1683,7 @@
+@@ -1454,7 +1683,7 @@
      ticks(64);
      for (int a = 12'h008; a <= 12'h024; a += 4) axi_read(12'(a));
  
@@ -344,7 +347,7 @@
      axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1110);
      axi_read(ADDR_STATUS);
      axi_write(ADDR_STATUS, 32'h0000_0301);
-@@ -1500,6 +1731,9 @@
+@@ -1502,6 +1731,9 @@
          else axi_write(ADDR_STATUS, 32'h0, 4'h1, 0, 0, 50);
        end
      end
@@ -354,7 +357,7 @@
    endtask
  
    // Dropped results and beats, their counts and sticky bits. Four quad rows give each tile
-@@ -2089,9 +2323,9 @@
+@@ -2091,9 +2323,9 @@
    endtask
  
    // Write-port order. Slices 2c and 2c + 1 own columns 2qx and 2qx + 1 of the quads with
@@ -367,7 +370,7 @@
    localparam int ORDER_LIGHT = LIGHTS - 1;
    localparam int ORDER_RESULTS = 128;
  
-@@ -2099,18 +2333,15 @@
+@@ -2101,18 +2333,15 @@
    ray_item_t order_side_items [$];
    logic [5:0] order_tag;
  
@@ -393,7 +396,7 @@
  
      order_tag = new_tag(buffer);
      bench_next_buffer = 1 - buffer;
-@@ -2125,10 +2356,10 @@
+@@ -2127,10 +2356,10 @@
        if (q % 4 != column && q % 4 != empty_column) continue;
        foreach (masks[p, l]) masks[p][l] = '0;
        if (chosen) begin
@@ -408,7 +411,7 @@
        end
        beat = push_quad(q, order_tag, q == 16 * rows - 4 + (column > empty_column ? column : empty_column), masks, 0);
        for (int k = 0; k < 32 && chosen; k++) begin
-@@ -2136,8 +2367,8 @@
+@@ -2138,8 +2367,8 @@
          int s = k % 8;
          ray_item_t item;
          if (!(side ? side_mask[s] : lane_mask[s])) continue;
@@ -419,7 +422,7 @@
          item.beat = beat;
          item.gap = 0;
          if (side) order_side_items.push_back(item);
-@@ -2200,136 +2431,194 @@
+@@ -2202,223 +2431,195 @@
      return longest;
    endfunction
  
@@ -554,6 +557,7 @@
 -      end
 -      if (shared.len() == 0) shared = "no one lane";
 -      fail($sformatf("write order: merges went first in %s, flooded in each of the failing phases %s", shared, phases));
+-    end
 +    side_ports = 4'b1110;
 +    first_beat = add_order_tile(2, 0, 0, 255, 8'hFF, 8'h00);
 +    lane_tag = order_tag;
@@ -562,7 +566,8 @@
 +    log_results = 1;
 +    while (beats_accepted < beats_queued) tick();
 +    ticks(40);
-+
+ 
+-    // Results of the last tile
 +    first_beat = add_order_tile(4, 0, 0, 7, 8'hFF, 8'hFF);
 +    while (ray_queue.size() != 0 || res_valid != '0) tick();
 +    ticks(60);
@@ -575,9 +580,24 @@
 +    if (gap < 40) fail($sformatf("raster port waited at most %0d cycles while one result a cycle fed the lane", gap));
 +    $display("write order, one result a cycle: %0d beats taken, raster port waited %0d cycles, until %0d cycles after the last result",
 +             taken, gap, gap_end - cycles[$]);
-+    log_results = 0;
-+  endtask
-+
+     log_results = 0;
+-    side_ports = '0;
+-    foreach (order_lane_items[k]) ray_queue.push_back(order_lane_items[k]);
+-    drain();
+   endtask
+ 
+-  // A result that reaches E2 after its tile has closed, once the next tile of the same buffer
+-  // has declared its word. Tile T expects sample 0 of light 0 at pixel (0, 0), in slice 0, and
+-  // gets it. Tile U, in the other buffer, expects every sample of light 0 at pixels (0, 0) and
+-  // (0, 1), and tile T2, in T's buffer again, expects sample 0 at (0, 0). T's last flush beat
+-  // is held while seven results of U enter lane 0 of slice 0, and then a second copy of T's
+-  // sample, alone in the next cycle, so that it is the last in the lane's queue. The beat goes
+-  // as the copy leaves the arbiter, T2 declares (0, 0) while the copy still waits, and the
+-  // copy meets T2's tag and T2's fresh record in E2. By the drop checks in E2 (specification,
+-  // "Slice: merge lane") the slice drops it as a tile error, where the model, which takes each
+-  // result at its port, counts a duplicate of T. The case moves that count and reads the
+-  // counters. A lane that did not drop a stale result here would neither drop nor merge it
+-  localparam int STALE_AHEAD = 7;
 +  // Ports 0 and 1 flood slice 0's lane with 128 results of the previous tile while the next
 +  // tile declares slice 0's column, and slice 2's with the next case's results. The lane keeps
 +  // three waiting and merges one result a cycle, so its declarations wait, the slice's
@@ -590,7 +610,18 @@
 +    int side [$];
 +    int gap;
 +    int gap_end;
-+
+ 
+-  task automatic stale_tag_case();
+-    logic [7:0] masks [4][MASK_LIGHTS];
+-    logic [5:0] tags [3];
+-    logic [39:0] copy;
+-    ray_item_t fill [$];
+-    int quad_beat [3];
+-    bit sticky;
+-    int unsigned counter;
+-    int unsigned total;
+-    bit copy_taken;
+-    int completed;
 +    side_ports = 4'b1100;
 +    launch_order_results(order_lane_items, ray_queue, beats_queued);
 +    launch_order_results(order_side_items, side_queue, beats_queued);
@@ -599,7 +630,23 @@
 +    log_results = 1;
 +    while (ray_queue.size() != 0 || side_queue.size() != 0 || res_valid != '0) tick();
 +    ticks(60);
-+
+ 
+-    drain();
+-    for (int t = 0; t < 3; t++) begin
+-      tags[t] = new_tag(bench_next_buffer);
+-      bench_next_buffer = 1 - bench_next_buffer;
+-      tiles_generated++;
+-      foreach (masks[p, l]) masks[p][l] = '0;
+-      masks[0][0] = (t == 1) ? 8'hFF : 8'h01;
+-      masks[2][0] = (t == 1) ? 8'hFF : 8'h00;
+-      quad_beat[t] = push_quad(0, tags[t], 1'b1, masks, 0);
+-    end
+-    for (int k = 0; k < 16; k++) begin
+-      ray_item_t item;
+-      item.data = make_result(0, k / 8, 0, k % 8, 1'b1, random_distance(), tags[1]);
+-      item.beat = quad_beat[1];
+-      item.gap = 0;
+-      fill.push_back(item);
 +    lane_cycles(flood_tag, 0, ORDER_LIGHT, cycles);
 +    lane_cycles(flood_tag, 1, 0, side);
 +    gap = longest_gap(stream_first, beats_queued - 1, 0, cycle, gap_end);
@@ -620,7 +667,11 @@
 +    log_results = 0;
 +  endtask
  
--    // Results of the last tile
+-    // T's sample, and T's flush up to its last beat
+-    flush_hold_last = 1;
+-    push_result(make_result(0, 0, 0, 0, 1'b1, random_distance(), tags[0]), quad_beat[0]);
+-    while (!(model.flush_beat == 511 && flush_before[272] === 1'b1 && beats_accepted > quad_beat[1])) tick();
+-    ticks(4);
 +  // The accepted result equal to data, or -1
 +  function automatic int accepted_cycle(logic [39:0] data);
 +    foreach (result_log[i]) if (result_log[i].data == data) return result_log[i].cycle;
@@ -639,7 +690,16 @@
 +    ray_item_t held [2];
 +    int stream_first;
 +    int cycles [$];
-+
+ 
+-    // Seven results of U, four and three, then the copy. The ports take them at the next three
+-    // edges, and the last flush beat goes at the edge after the copy's
+-    copy = make_result(0, 0, 0, 0, 1'b1, random_distance(), tags[0]);
+-    for (int k = 0; k < STALE_AHEAD; k++) ray_queue.push_back(fill.pop_front());
+-    push_result(copy, -1, 1);
+-    sticky = model.sticky[ERR_DUPLICATE];
+-    counter = model.counter[ERR_DUPLICATE];
+-    total = model.errors_total[ERR_DUPLICATE];
+-    completed = model.tiles_completed;
 +    stream_first = add_order_tile(4, 1, 0, 7, lane_mask, 8'h00);
 +    foreach (order_lane_items[k]) begin
 +      logic [39:0] data = order_lane_items[k].data;
@@ -653,9 +713,12 @@
 +      if (k == 47) ray_queue.push_back(held[0]);
 +      if (k == 95) ray_queue.push_back(held[1]);
 +    end
-+    result_log.delete();
-+    log_results = 1;
-+    while (ray_queue.size() != 0 || res_valid != '0) tick();
+     result_log.delete();
+     log_results = 1;
+-    ticks(3);
+-    flush_hold_last = 0;
+     while (ray_queue.size() != 0 || res_valid != '0) tick();
+-    ticks(40);
 +    ticks(60);
 +
 +    lane_cycles(flood_tag, 2, ORDER_LIGHT, cycles);
@@ -677,6 +740,20 @@
 +                    i, resume - previous, resume - taken);
 +    end
      log_results = 0;
+-    foreach (result_log[i]) if (result_log[i].data == copy) copy_taken = 1;
+-    if (result_log.size() != STALE_AHEAD + 1 || !copy_taken || model.tiles_completed != completed + 1)
+-      fail($sformatf("stale tag: %0d of %0d results taken, the copy %0d times, and %0d tiles closed",
+-                     result_log.size(), STALE_AHEAD + 1, copy_taken, model.tiles_completed - completed));
+-
+-    // The slice drops the copy as a tile error
+-    model.sticky[ERR_DUPLICATE] = sticky;
+-    model.counter[ERR_DUPLICATE] = counter;
+-    model.errors_total[ERR_DUPLICATE] = total;
+-    model.error(ERR_TILE);
+-    axi_read(ADDR_COUNTER + 4 * ERR_TILE);
+-    axi_read(ADDR_COUNTER + 4 * ERR_DUPLICATE);
+-    axi_read(ADDR_STATUS);
+-    wait_axi();
 +    flood = rest;
 +  endtask
 +
@@ -693,7 +770,7 @@
 +    sample_major(flood);
 +    order_entry_round(flood, flood_tag, 8'h01);
 +    foreach (flood[k]) ray_queue.push_back(flood[k]);
-     side_ports = '0;
++    side_ports = '0;
 +    drain();
 +  endtask
 +
@@ -709,14 +786,18 @@
 +    int launch;
 +
 +    void'(add_order_tile(1, 0, 0, 255, 8'hFF, 8'h00));
-     foreach (order_lane_items[k]) ray_queue.push_back(order_lane_items[k]);
++    foreach (order_lane_items[k]) ray_queue.push_back(order_lane_items[k]);
 +    foreach (masks[p, l]) masks[p][l] = '0;
 +    tag = new_tag(bench_next_buffer);
 +    bench_next_buffer = 1 - bench_next_buffer;
 +    tiles_generated++;
 +    void'(push_quad(0, tag, 1'b1, masks, 0));
 +    drain();
-+
+ 
+-    // The rest of U, and T2's sample
+-    foreach (fill[k]) ray_queue.push_back(fill[k]);
+-    push_result(make_result(0, 0, 0, 0, 1'b1, random_distance(), tags[2]), quad_beat[2]);
+-    drain(5000);
 +    tag = new_tag(bench_next_buffer);
 +    bench_next_buffer = 1 - bench_next_buffer;
 +    tiles_generated++;
@@ -729,15 +810,19 @@
 +          push_result(make_result(8 * (k / 8), 1, ORDER_LIGHT, k % 8, 1'b1, random_distance(), tag), launch);
 +      end
 +    end
-     drain();
++    drain();
    endtask
  
-@@ -2403,8 +2692,11 @@
+   task automatic test_directed();
+@@ -2491,11 +2692,11 @@
      queue_tile();
      drain();
  
 -    // Declarations ahead of a flooded lane
 -    order_a0_case();
+-
+-    // A result that meets the next tile of its buffer in E2
+-    stale_tag_case();
 +    // Write-port order of A1
 +    order_switch_case();
 +    order_flood_case();
@@ -746,7 +831,7 @@
    endtask
  
    // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
-@@ -2528,6 +2820,11 @@
+@@ -2619,6 +2820,11 @@
      cfg_abort_edge = 0;
      reset_access_pending = 0;
      reset_access_result = '0;
@@ -758,7 +843,15 @@
      res_valid = '0;
      foreach (res_data[p]) res_data[p] = '0;
      rast_valid = 0;
-@@ -2572,8 +2869,11 @@
+@@ -2636,7 +2842,6 @@
+     flush_ready = 0;
+     flush_percent = 100;
+     flush_hold_until = 0;
+-    flush_hold_last = 0;
+     cfg_clk_en = 1;
+     axi_awvalid = 0;
+     axi_wvalid = 0;
+@@ -2664,8 +2869,11 @@
      beats_accepted = 0;
      last_raster_cycle = 0;
      bench_next_buffer = 0;

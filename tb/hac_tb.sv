@@ -229,6 +229,7 @@ module hac_tb;
   // Tile memory side
   int flush_percent;
   int flush_hold_until;
+  bit flush_hold_last;                 // holds each tile's last flush beat
   int flush_period;
   int tile_done_cycle [$];
   int last_result_cycle [2][1024];
@@ -1070,6 +1071,7 @@ module hac_tb;
     if (!first_reset_done || flush_hold_until > cycle) flush_ready = 0;
     else if (flush_period > 0) flush_ready = (cycle % flush_period == 0);
     else flush_ready = chance(flush_percent);
+    if (flush_hold_last && model.flush_beat == 511) flush_ready = 0;
 
     // A probe closes once its window has passed
     if (probe_queue.size() != 0 && probe_open_cycle >= 0 && cycle >= probe_open_cycle + probe_queue[0].window) begin
@@ -2333,6 +2335,92 @@ module hac_tb;
     drain();
   endtask
 
+  // A result that reaches E2 after its tile has closed, once the next tile of the same buffer
+  // has declared its word. Tile T expects sample 0 of light 0 at pixel (0, 0), in slice 0, and
+  // gets it. Tile U, in the other buffer, expects every sample of light 0 at pixels (0, 0) and
+  // (0, 1), and tile T2, in T's buffer again, expects sample 0 at (0, 0). T's last flush beat
+  // is held while seven results of U enter lane 0 of slice 0, and then a second copy of T's
+  // sample, alone in the next cycle, so that it is the last in the lane's queue. The beat goes
+  // as the copy leaves the arbiter, T2 declares (0, 0) while the copy still waits, and the
+  // copy meets T2's tag and T2's fresh record in E2. By the drop checks in E2 (specification,
+  // "Slice: merge lane") the slice drops it as a tile error, where the model, which takes each
+  // result at its port, counts a duplicate of T. The case moves that count and reads the
+  // counters. A lane that did not drop a stale result here would neither drop nor merge it
+  localparam int STALE_AHEAD = 7;
+
+  task automatic stale_tag_case();
+    logic [7:0] masks [4][MASK_LIGHTS];
+    logic [5:0] tags [3];
+    logic [39:0] copy;
+    ray_item_t fill [$];
+    int quad_beat [3];
+    bit sticky;
+    int unsigned counter;
+    int unsigned total;
+    bit copy_taken;
+    int completed;
+
+    drain();
+    for (int t = 0; t < 3; t++) begin
+      tags[t] = new_tag(bench_next_buffer);
+      bench_next_buffer = 1 - bench_next_buffer;
+      tiles_generated++;
+      foreach (masks[p, l]) masks[p][l] = '0;
+      masks[0][0] = (t == 1) ? 8'hFF : 8'h01;
+      masks[2][0] = (t == 1) ? 8'hFF : 8'h00;
+      quad_beat[t] = push_quad(0, tags[t], 1'b1, masks, 0);
+    end
+    for (int k = 0; k < 16; k++) begin
+      ray_item_t item;
+      item.data = make_result(0, k / 8, 0, k % 8, 1'b1, random_distance(), tags[1]);
+      item.beat = quad_beat[1];
+      item.gap = 0;
+      fill.push_back(item);
+    end
+
+    // T's sample, and T's flush up to its last beat
+    flush_hold_last = 1;
+    push_result(make_result(0, 0, 0, 0, 1'b1, random_distance(), tags[0]), quad_beat[0]);
+    while (!(model.flush_beat == 511 && flush_before[272] === 1'b1 && beats_accepted > quad_beat[1])) tick();
+    ticks(4);
+
+    // Seven results of U, four and three, then the copy. The ports take them at the next three
+    // edges, and the last flush beat goes at the edge after the copy's
+    copy = make_result(0, 0, 0, 0, 1'b1, random_distance(), tags[0]);
+    for (int k = 0; k < STALE_AHEAD; k++) ray_queue.push_back(fill.pop_front());
+    push_result(copy, -1, 1);
+    sticky = model.sticky[ERR_DUPLICATE];
+    counter = model.counter[ERR_DUPLICATE];
+    total = model.errors_total[ERR_DUPLICATE];
+    completed = model.tiles_completed;
+    result_log.delete();
+    log_results = 1;
+    ticks(3);
+    flush_hold_last = 0;
+    while (ray_queue.size() != 0 || res_valid != '0) tick();
+    ticks(40);
+    log_results = 0;
+    foreach (result_log[i]) if (result_log[i].data == copy) copy_taken = 1;
+    if (result_log.size() != STALE_AHEAD + 1 || !copy_taken || model.tiles_completed != completed + 1)
+      fail($sformatf("stale tag: %0d of %0d results taken, the copy %0d times, and %0d tiles closed",
+                     result_log.size(), STALE_AHEAD + 1, copy_taken, model.tiles_completed - completed));
+
+    // The slice drops the copy as a tile error
+    model.sticky[ERR_DUPLICATE] = sticky;
+    model.counter[ERR_DUPLICATE] = counter;
+    model.errors_total[ERR_DUPLICATE] = total;
+    model.error(ERR_TILE);
+    axi_read(ADDR_COUNTER + 4 * ERR_TILE);
+    axi_read(ADDR_COUNTER + 4 * ERR_DUPLICATE);
+    axi_read(ADDR_STATUS);
+    wait_axi();
+
+    // The rest of U, and T2's sample
+    foreach (fill[k]) ray_queue.push_back(fill[k]);
+    push_result(make_result(0, 0, 0, 0, 1'b1, random_distance(), tags[2]), quad_beat[2]);
+    drain(5000);
+  endtask
+
   task automatic test_directed();
     // Texture beats alone, in pairs and in runs, with gaps
     tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
@@ -2405,6 +2493,9 @@ module hac_tb;
 
     // Declarations ahead of a flooded lane
     order_a0_case();
+
+    // A result that meets the next tile of its buffer in E2
+    stale_tag_case();
   endtask
 
   // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
@@ -2545,6 +2636,7 @@ module hac_tb;
     flush_ready = 0;
     flush_percent = 100;
     flush_hold_until = 0;
+    flush_hold_last = 0;
     cfg_clk_en = 1;
     axi_awvalid = 0;
     axi_wvalid = 0;
