@@ -116,7 +116,7 @@ equivalent: its proof cuts the kit cell out, which leaves ``low_n`` free. bench-
 it equal to its module with the equivalence tool.
 
 Survivor 98 of the slice's draw and survivor 24 of the top's
------------------------------------------------------------
+------------------------------------------------------------
 
 Survivor 98 holds ``tag_stale`` at 0 in E2's drop of lane 0. The specification makes a result
 a tile error in E2 when it reached the slice just as its tile closed, and no case sent one:

@@ -1,5 +1,5 @@
 bench-mutants-5: proofs of two survivors of the top's draw
-=========================================================
+==========================================================
 
 Two survivors of the top's draw (bench-mutants-4) change logic whose effect never reaches an
 output, so no test can catch them. Each was proved equal to its module with
