@@ -44,3 +44,11 @@ with one M2 edge at the east edge (462.3, 161.3 um, among the flush and AXI
 pins) one track over its adjusted capacity, with free tracks beside it. The
 first global route has no overflow, and detailed routing ends with no violation.
 This edge was not removed, and it stays listed as open.
+
+A later trial (top-route-7, on 3755c68 in a scratch clone at eight threads, not taken) made
+the second global route incremental, so that it reroutes only the nets that the repairs
+touched and keeps the first route's clean solution for the rest. It ended the same way, one
+M2 edge one track over with free tracks, now in the spine at (114.0, 154.5 um) beside a clock
+trunk, and the flow's hold slack after routing fell from +13.6 ps to +9.9 ps, so the script
+was left as it is. The edge sits where the repairs' buffers meet the M2 rails of every row, and
+it stays open.
