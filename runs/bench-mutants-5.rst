@@ -33,9 +33,11 @@ as the register powered up with ``QN`` high. The first run of mutant 14 asked fo
 ended ``UNCHECKABLE-SETUP (exit 4): bad-configuration reset names no bit``, since the module has
 no reset pin; the job then took the mode that needs none.
 
-The sign-off command's mutants check draws its own proofs, which did not settle either mutant,
-so the check still counts both as survivors and the top's figure stays at 25 of 30
-(``signoff/pending``). The other three survivors (0, 1 and 23) sit in the declaration
+The sign-off command's mutants check draws its own proofs, which did not settle either mutant
+on A0, so the check still counts both as survivors and the top's figure stays at 25 of 30
+(``signoff/pending``). On A1's RTL, whose draw holds the arbiter's change too (number 23 there),
+the check's own proof did settle it as equivalent (top-a1-signoff-47db76b), and the same changes
+as survivors 0, 1 and 23 of A0 were caught by A1's bench (numbers 0, 1 and 22 there). The other three survivors (0, 1 and 23) sit in the declaration
 queue's entries 1 to 3, which only A1's order fills. At module scope they are reachable, and at
 the top with one open slice the proofs of bench-mutants-3 ended without an answer, so their
 reason is still a reading of the RTL.
