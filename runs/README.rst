@@ -422,6 +422,16 @@ run. Runs that stopped before extraction were not timed.
      - 0 at the first global route, 1 edge over its adjusted capacity by 1 track at the second
      - 0
      - 144,530, 75.5%
+   * - top-route-8 (``top-route-6.rst``, trial, not taken)
+     - 2026-12-24
+     - 2574236 with delay cells freed for hold repair
+     - final
+     - 24.4
+     - 0
+     - 7.9 at FF (sign-off 3.6)
+     - 0 at both global routes
+     - 0
+     - 144,530, 75.5%
    * - slice-signoff-be9c16c (whole run of ``make -j2 signoff``)
      - 2026-12-23
      - be9c16c

@@ -52,3 +52,32 @@ M2 edge one track over with free tracks, now in the spine at (114.0, 154.5 um) b
 trunk, and the flow's hold slack after routing fell from +13.6 ps to +9.9 ps, so the script
 was left as it is. The edge sits where the repairs' buffers meet the M2 rails of every row, and
 it stays open.
+
+A third trial (top-route-8, on 2574236 in a scratch clone at eight threads, not taken) went
+after the edge's neighbourhood. The 9 x 7 um around it holds 539 cells, most of them hold
+buffers on the flush and AXI outputs (four or five BUFx2 a bit, from the 30 ps hold margin
+against an output budget of 0 ps), so the trial let both hold repairs of the routing stage use
+the kit's delay cells (HB1xp67 to HB4xp67, kept out of every other step), which give more
+delay a cell. The repair took 5,350 HB1xp67, 1,521 HB2xp67, 188 HB3xp67 and 17 HB4xp67, the
+second global route ended with no overflow, and detailed routing with no violation. Hold at FF
+fell on a path that the change did not touch: ``scan_in[2]`` into slice 2, through one BUFx3
+and no hold cell, was routed shorter and reached the slice's pin with a faster slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2574236 (as committed)
+     - top-route-8
+   * - Overflow at the second global route
+     - 1 M2 edge, 1 track
+     - 0
+   * - Flow slack after routing, setup SS / hold FF
+     - +27.0 ps / +13.6 ps
+     - +24.4 ps / +7.9 ps
+   * - Sign-off slack, setup SS / hold FF (``--only slack,routing``, both passed)
+     - +24.2 ps / +8.6 ps (top-signoff-47db76b)
+     - +22.7 ps / +3.6 ps
+
+Trading 5 ps of the top's hold margin for a global-route edge that detailed routing clears was
+not judged worth it, so the delay cells stay out and the edge stays open after three trials.
