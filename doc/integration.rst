@@ -558,7 +558,8 @@ Open points
 -----------
 
 * Only A0's slice is signed off; the other three configurations are OPEN
-  (``signoff/pending`` and the verdicts above). The release has not been made.
+  (``signoff/pending`` and the verdicts above). Release 1.0 was run on 11215d7 and is signed
+  off for A0's slice only, since the release runs of the other three fail on those items.
 * The top's drop check draws each slice's current at the slice's centre (a fault of the
   command); the project's checks read 0.51% for the top's own cells and 1.36% summed.
   No flat or dynamic drop analysis was run ("Power").

@@ -771,8 +771,9 @@ the count under "Spare cells". The path from ``flushing_seen`` to bit 6 is the o
 hold, because the ``cfg_clk`` leaves come later than the ``core_clk`` leaves beside them. In
 A0's routed top the scan link from each such cluster's ``core_clk`` spare flop to its
 ``cfg_clk`` spare flop needed hold buffers. A spare buffer in series is the remedy. The ECO's
-timing at SS and FF measures every path of the table, and its figures will come from the A1
-sign-off run, which has not been made yet.
+timing at SS and FF measures every path of the table. The A1 top's sign-off run met setup
+with +24.5 ps at SS and hold with +8.6 ps at FF over all its paths, these among them
+(top-a1-signoff-11215d7).
 
 Provisions in A0
 ~~~~~~~~~~~~~~~~

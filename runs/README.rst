@@ -552,3 +552,83 @@ run. Runs that stopped before extraction were not timed.
      - 0 at the first global route, 1 edge over by 1 track at the second
      - 0
      - 144,530 (die), 75.5%
+   * - slice-signoff-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - sign-off (passed)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-signoff-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - sign-off (open: frozen M1, tool)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - top-signoff-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - sign-off (open: mutants; drop, tool)
+     - 24.2
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%
+   * - top-a1-signoff-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 24.5
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%
+   * - slice-release-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - release (passed)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-release-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - release (failed: frozen M1, tool)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - top-release-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - release (failed: mutants; drop, tool)
+     - 24.2
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%
+   * - top-a1-release-11215d7 (``release-1.0.rst``)
+     - 2026-12-24
+     - 11215d7
+     - release (failed: frozen M1 and drop, tool; levels)
+     - 24.5
+     - 0
+     - 8.6 at FF
+     - 0 at the first global route, 1 edge over by 1 track at the second
+     - 0
+     - 144,530 (die), 75.5%
