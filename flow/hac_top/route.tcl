@@ -42,14 +42,37 @@ repair_slew
 # Hold goes first here: with the slices of fda955c an end of the west texture
 # stage missed hold by 16.5 ps at this point, and the setup repair behind the
 # slew buffers (from -303 ps to -5.9 ps) was taken back as a whole because it
-# cost hold slack, which left -119 ps after routing
-repair_timing -hold -hold_margin 30
+# cost hold slack, which left -119 ps after routing.
+# Both hold repairs may use the kit's delay cells (HB1xp67 to HB4xp67), which
+# every other step keeps out: with buffers alone they stacked four or five BUFx2
+# on each flush and AXI output bit near the east pin field (a 0 ps output budget
+# against the 30 ps margin), and the second global route left one M2 edge there
+# one track over (runs of 2574236 and before). With the delay cells both global
+# routes end with no overflow (top-route-8).
+proc repair_hold_with_delay_cells {} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+  repair_timing -hold -hold_margin 30
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+}
+repair_hold_with_delay_cells
 repair_timing -setup -setup_margin 20
 # Hold is repaired with 30 ps in hand, because extraction reads the scan inputs'
 # paths into the slices up to 14 ps shorter than the global routes, and flat timing
 # counts the raster inputs from a mean arrival that the slices' registers pull
 # 36 ps earlier (-2.7 ps at FF with 20 ps in hand).
-repair_timing -hold -hold_margin 30
+repair_hold_with_delay_cells
+# Each scan input reaches its slice through one buffer, which the repair above
+# leaves alone because the global routes give it more than 30 ps. Extracted, the
+# top's worst FF hold path was scan_in[2] into slice 2 (+13.6 ps in the flow,
+# +8.6 ps in top-signoff-11215d7), and the delay cells' repair moved its wire to
+# +3.6 ps in sign-off (top-route-8). One HB1xp67 in front of each slice's
+# scan_in pin takes these eight paths off the wire's length: their setup slack
+# at SS in the functional mode is 170 ps or more.
+foreach i {0 1 2 3 4 5 6 7} {
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R \
+    -load_pins [get_pins "g_slice?$i?.u_slice/scan_in"] \
+    -buffer_name scan_in_delay_$i -net_name scan_in_delay_$i
+}
 detailed_placement
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
