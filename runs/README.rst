@@ -432,6 +432,16 @@ run. Runs that stopped before extraction were not timed.
      - 0 at both global routes
      - 0
      - 144,530, 75.5%
+   * - top-route-9 (``top-route-6.rst``, trial, taken in 29cc12f)
+     - 2026-12-24
+     - 75c79bd with delay cells for hold repair and at the slices' scan inputs
+     - final
+     - 25.7
+     - 0
+     - 17.7 at FF (sign-off 11.3)
+     - 0 at both global routes
+     - 0
+     - 144,530, 75.4%
    * - slice-signoff-be9c16c (whole run of ``make -j2 signoff``)
      - 2026-12-23
      - be9c16c
@@ -632,3 +642,83 @@ run. Runs that stopped before extraction were not timed.
      - 0 at the first global route, 1 edge over by 1 track at the second
      - 0
      - 144,530 (die), 75.5%
+   * - slice-signoff-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - sign-off (passed)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-signoff-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - sign-off (open: frozen M1, tool)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - top-signoff-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - sign-off (open: mutants; drop, tool)
+     - 23.5
+     - 0
+     - 11.3 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-signoff-29cc12f (``release-1.1.rst``, ``eco-top-3.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 23.9
+     - 0
+     - 11.5 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%
+   * - slice-release-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - release (passed)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-release-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - release (failed: frozen M1, tool)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - top-release-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - release (failed: mutants; drop, tool)
+     - 23.5
+     - 0
+     - 11.3 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-release-29cc12f (``release-1.1.rst``)
+     - 2026-12-24
+     - 29cc12f
+     - release (failed: frozen M1 and drop, tool; levels)
+     - 23.9
+     - 0
+     - 11.5 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%

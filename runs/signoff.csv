@@ -44,19 +44,19 @@ hac_top,bench_flush_latency_mean,96
 hac_top,bench_result_wait_max,1
 hac_top,bench_single_result_flush_cycles,24
 hac_top,bench_tile_cycles,4096
-hac_top,cell_area_um2,5255.62
+hac_top,cell_area_um2,5068.56
 hac_top,core_area_um2,32920.4
 hac_top,die_area_um2,144530
 hac_top,excepted_endpoints,8
 hac_top,exceptions,3
-hac_top,hold_slack_ns,0.008566
+hac_top,hold_slack_ns,0.011344
 hac_top,max_delays_ns,0.4
 hac_top,period_ns,0.833
-hac_top,power_mw,829.366
-hac_top,setup_slack_ns,0.024152
+hac_top,power_mw,828.588
+hac_top,setup_slack_ns,0.023455
 hac_top,synth_cells,18665
 hac_top,timed_endpoints,28194
-hac_top,wire_length_um,659159
+hac_top,wire_length_um,657072
 hac_top_a1,bench_burst_one_lane_flush_cycles,90
 hac_top_a1,bench_burst_one_record_flush_cycles,30
 hac_top_a1,bench_flush_latency_max,716
@@ -64,16 +64,16 @@ hac_top_a1,bench_flush_latency_mean,96
 hac_top_a1,bench_result_wait_max,1
 hac_top_a1,bench_single_result_flush_cycles,24
 hac_top_a1,bench_tile_cycles,4096
-hac_top_a1,cell_area_um2,5255.62
+hac_top_a1,cell_area_um2,5068.56
 hac_top_a1,core_area_um2,32920.4
 hac_top_a1,die_area_um2,144530
 hac_top_a1,excepted_endpoints,8
 hac_top_a1,exceptions,3
-hac_top_a1,hold_slack_ns,0.008606
+hac_top_a1,hold_slack_ns,0.011452
 hac_top_a1,max_delays_ns,0.4
 hac_top_a1,period_ns,0.833
-hac_top_a1,power_mw,829.369
-hac_top_a1,setup_slack_ns,0.024493
+hac_top_a1,power_mw,828.592
+hac_top_a1,setup_slack_ns,0.02392
 hac_top_a1,synth_cells,18456
 hac_top_a1,timed_endpoints,28200
-hac_top_a1,wire_length_um,659839
+hac_top_a1,wire_length_um,657749

@@ -81,3 +81,44 @@ and no hold cell, was routed shorter and reached the slice's pin with a faster s
 
 Trading 5 ps of the top's hold margin for a global-route edge that detailed routing clears was
 not judged worth it, so the delay cells stay out and the edge stays open after three trials.
+
+A fourth trial (top-route-9, on 75c79bd in a scratch clone at eight threads) took the delay
+cells of top-route-8 and mended what they cost. The path that they moved, ``scan_in[2]`` into
+slice 2, is one of eight in which each scan input reaches its slice through one buffer. The
+hold repair leaves them alone because the global routes give them more than its 30 ps margin,
+while extraction reads them up to 14 ps shorter, so their slack rests on the wire. The routing
+script now puts one HB1xp67 in front of each slice's ``scan_in`` pin after the last hold
+repair; these paths had 170 ps or more of setup slack at SS in the functional mode. Sign-off
+``--only slack,routing,clocks,electrical`` passed all four checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75c79bd (as 2574236)
+     - top-route-9
+   * - Overflow at the first and second global route
+     - 0, 1 M2 edge by 1 track
+     - 0, 0
+   * - Router violations
+     - 0
+     - 0
+   * - Flow slack after routing, setup SS / hold FF
+     - +27.0 ps / +13.6 ps
+     - +25.7 ps / +17.7 ps
+   * - Sign-off slack, setup SS / hold FF
+     - +24.2 ps / +8.6 ps (top-signoff-11215d7)
+     - +23.5 ps / +11.3 ps
+   * - Worst FF hold path in sign-off
+     - ``scan_in[2]`` into slice 2
+     - ``tex_in_data[192]`` into the west texture stage
+   * - Clock skew, port skew
+     - 25.9 ps, 16.4 ps
+     - 26.0 ps, 16.2 ps
+   * - Flat timing (own check), setup SS / hold FF
+     - +15.7 ps / +10.0 ps
+     - +15.7 ps / +10.0 ps
+
+This removes the edge and adds 2.7 ps of hold margin for 0.7 ps of setup, so it was taken
+(29cc12f), and the top's global route is closed. The whole run of 29cc12f and its release
+runs are in ``release-1.1.rst``.
