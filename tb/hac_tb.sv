@@ -2421,6 +2421,88 @@ module hac_tb;
     drain(5000);
   endtask
 
+  // A result of tile T in E1 of lane 0, slice 0, in the very cycle that T2, the next tile of
+  // T's buffer, pushes the declaration of its pixel under T's own tag. T and T2 expect sample 0
+  // of light 0 at pixel (8, 0), word 1 of slice 0, and tile U in the other buffer expects every
+  // sample of light 0 at (0, 0) and (0, 1). T's last flush beat is held while five results of U
+  // and then a second copy of T's sample enter the lane, and goes as the copy leaves the
+  // arbiter. The push makes the copy declared in E1, but E2 still holds T's record, because
+  // T2's declaration of the word is written at the edge that ends the copy's E2 cycle. The
+  // slice therefore drops the copy as a duplicate of T, as the model counts it at the port, and
+  // T2's own result merges. A lane that misses the push drops the copy as undeclared.
+  //
+  // The case passes only in that cycle. A copy one cycle early is undeclared, and one a cycle
+  // late merges into T2's new record, which the model does not predict. The copy and T2's
+  // result carry different distances, so that a late copy shows in T2's flush beat.
+  localparam int REUSE_AHEAD = 5;
+
+  task automatic reused_tag_case();
+    logic [7:0] masks [4][MASK_LIGHTS];
+    logic [5:0] tags [3];
+    logic [39:0] copy;
+    ray_item_t fill [$];
+    int quad_beat [3];
+    int copy_cycle;
+    int completed;
+
+    drain();
+    tags[0] = new_tag(bench_next_buffer);
+    tags[1] = new_tag(1 - bench_next_buffer);
+    tags[2] = tags[0];
+    for (int t = 0; t < 3; t++) begin
+      int quad = (t == 1) ? 0 : 4;
+      bench_next_buffer = 1 - bench_next_buffer;
+      tiles_generated++;
+      foreach (masks[p, l]) masks[p][l] = '0;
+      masks[0][0] = (t == 1) ? 8'hFF : 8'h01;
+      masks[2][0] = (t == 1) ? 8'hFF : 8'h00;
+      quad_beat[t] = push_quad(quad, tags[t], 1'b1, masks, 0);
+    end
+    for (int k = 0; k < 16; k++) begin
+      ray_item_t item;
+      item.data = make_result(0, k / 8, 0, k % 8, 1'b1, random_distance(), tags[1]);
+      item.beat = quad_beat[1];
+      item.gap = 0;
+      fill.push_back(item);
+    end
+
+    // T's sample, and T's flush up to its last beat
+    flush_hold_last = 1;
+    push_result(make_result(8, 0, 0, 0, 1'b1, random_distance(), tags[0]), quad_beat[0]);
+    while (!(model.flush_beat == 511 && flush_before[272] === 1'b1 && beats_accepted > quad_beat[1])) tick();
+    ticks(4);
+
+    // Results of U, then the copy alone in the next cycle
+    copy = make_result(8, 0, 0, 0, 1'b1, 16'h3C00, tags[0]);
+    for (int k = 0; k < REUSE_AHEAD; k++) ray_queue.push_back(fill.pop_front());
+    push_result(copy, -1, 1);
+    completed = model.tiles_completed;
+    result_log.delete();
+    log_results = 1;
+    ticks(3);
+    flush_hold_last = 0;
+    while (ray_queue.size() != 0 || res_valid != '0 || beats_accepted <= quad_beat[2]) tick();
+    ticks(40);
+    log_results = 0;
+
+    copy_cycle = -1;
+    foreach (result_log[i]) if (result_log[i].data == copy) copy_cycle = result_log[i].cycle;
+    if (result_log.size() != REUSE_AHEAD + 1 || copy_cycle < 0 || model.tiles_completed != completed + 1)
+      fail($sformatf("reused tag: %0d of %0d results taken, the copy at cycle %0d, and %0d tiles closed",
+                     result_log.size(), REUSE_AHEAD + 1, copy_cycle, model.tiles_completed - completed));
+    $display("reused tag: copy taken at cycle %0d, T2's declaring beat at cycle %0d",
+             copy_cycle, beat_cycle_of[quad_beat[2]]);
+
+    // The rest of U, and T2's own result
+    foreach (fill[k]) ray_queue.push_back(fill[k]);
+    push_result(make_result(8, 0, 0, 0, 1'b1, 16'h4000, tags[2]), quad_beat[2]);
+    drain(5000);
+    axi_read(ADDR_COUNTER + 4 * ERR_UNDECLARED);
+    axi_read(ADDR_COUNTER + 4 * ERR_DUPLICATE);
+    axi_read(ADDR_STATUS);
+    wait_axi();
+  endtask
+
   task automatic test_directed();
     // Texture beats alone, in pairs and in runs, with gaps
     tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
@@ -2496,6 +2578,9 @@ module hac_tb;
 
     // A result that meets the next tile of its buffer in E2
     stale_tag_case();
+
+    // A late result that comes back in E1 as its pixel is declared under the same tag
+    reused_tag_case();
   endtask
 
   // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
