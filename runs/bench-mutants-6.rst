@@ -1,5 +1,5 @@
 bench-mutants-6: a late result in E1 as its pixel is declared again under the same tag
-=====================================================================================
+======================================================================================
 
 Survivor 24 of the slice's draw holds bit 0 of E1's word at 0 in lane 0, where E1's declared
 bit takes a declaration pushed in the same cycle (``e1_declared_after``). It differs from the
