@@ -145,11 +145,45 @@ Weaknesses
   match for about 1 seed in 32, and that case would then fail (reading, not run). Seed 8 does
   not draw a match.
 
+Function checks on every configuration
+--------------------------------------
+
+``signoff run signoff/NAME.toml --only bench,coverage,mutants,gatesim`` ran on all four
+configurations from a clone of f26443a (the case and this record), with the layouts of 29cc12f,
+which the case does not touch, and A1's sources made again by ``make a1-sources``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - bench, coverage, gatesim
+     - Mutants, all and control
+     - Before (29cc12f)
+   * - hac_slice
+     - pass, pass (98.9%, 98.6%), pass (18 items)
+     - 93.3%, 75% (survivors 5 and 8; control 101, 102, 105, 107, 109)
+     - 90%, 75%
+   * - hac_slice_a1
+     - pass, pass (98.9%, 98.6%), pass (18 items)
+     - 86.7%, 80%
+     - 86.7%, 80%
+   * - hac_top
+     - pass, pass (99.5%, 98.6%), pass (22 items)
+     - 83.3%, 80%, still open (survivors 0, 1, 14, 23 and 24 of its draw)
+     - 83.3%, 80%
+   * - hac_top_a1
+     - pass, pass (99.5%, 98.6%), pass (22 items)
+     - 100%, 95%
+     - 100%, 95%
+
+The top's draw holds none of the slice's merge-lane compare, so its figure does not move.
+These are the runs slice-function-f26443a, slice-a1-function-f26443a, top-function-f26443a and
+top-a1-function-f26443a.
+
 Not checked
 -----------
 
 * The scratch mutant was made by hand, and the sign-off draw was not run with another seed.
-* Only the function checks ran, and not gatesim or the top's draw. The top's bench runs the
-  same ``directed`` run, but its mutants check was not run again.
-* The README's mutant figures are still those of the release runs of 11215d7.
+* No whole run or release run has been made on a commit with the case. Its function checks
+  ran on every configuration (above), and its layouts are those of 29cc12f.
 * The run times were measured on a shared machine, one run each.
