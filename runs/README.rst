@@ -722,3 +722,43 @@ run. Runs that stopped before extraction were not timed.
      - 0 at both global routes of A0
      - 0
      - 144,530 (die), 75.4%
+   * - slice-function-f26443a (``bench-mutants-6.rst``)
+     - 2026-12-24
+     - f26443a (layouts of 29cc12f)
+     - function checks (passed; mutants 93.3%, 75%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,921 (die), 61.8%
+   * - slice-a1-function-f26443a (``bench-mutants-6.rst``)
+     - 2026-12-24
+     - f26443a (layouts of 29cc12f)
+     - function checks (passed; mutants 86.7%, 80%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,921 (die), 61.8%
+   * - top-function-f26443a (``bench-mutants-6.rst``)
+     - 2026-12-24
+     - f26443a (layouts of 29cc12f)
+     - function checks (open: mutants 83.3%, 80%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 144,530 (die), 75.4%
+   * - top-a1-function-f26443a (``bench-mutants-6.rst``)
+     - 2026-12-24
+     - f26443a (layouts of 29cc12f)
+     - function checks (passed; mutants 100%, 95%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 144,530 (die), 75.4%
