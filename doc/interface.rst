@@ -347,6 +347,20 @@ counts once. A result that reaches its record after the pixel was released count
 ``ERR_UNDECLARED``, and one that arrives before counts as unexpected or duplicate, so for a
 late result that meets its pixel's release the counter is free.
 
+A tile closes only once every pixel has been released, that is, once R covers E everywhere, so
+any result of the tile that is still on its way to its record then is a copy of a received
+sample or an unexpected one. Such a late result left its port while its tile was open, and it
+can reach its lane after the tile's last flush beat, when the buffer has already opened the
+next tile. It is dropped and counted once, but which of ``ERR_TILE``, ``ERR_UNDECLARED``,
+``ERR_UNEXPECTED`` and ``ERR_DUPLICATE`` takes it is free, because it depends on how long it
+waits in its lane. The total of those four counters is exact, and no record changes.
+
+The raster stream must give tile n + 2 a tag other than tile n's, since both use the same
+buffer. When it takes the same tag, a late result of tile n that reaches its lane once tile
+n + 2 has declared the pixel is checked against tile n + 2's record, and merges into it if the
+sample is expected there and not yet received. Tags taken from a counter that steps by one at
+every tile keep the two apart for 64 tiles.
+
 Ordering and shared resources
 -----------------------------
 
@@ -364,6 +378,12 @@ Ordering and shared resources
    * - A result for a record whose pixel is being released
      - The release reads the record only after R covers E, so the result is a duplicate or
        unexpected sample, and is dropped
+   * - A late result of tile n and the opening of tile n + 2 in its buffer
+     - The result is dropped and counted in one of four counters, which one is free (see
+       "Errors")
+   * - A late result of tile n and tile n + 2's declaration of its pixel under the same tag
+     - Not allowed. The result is dropped or merges into tile n + 2's record, depending on
+       when it reaches its lane
    * - A declaration and a merge for one lane's write port in one cycle
      - The declaration writes first
    * - A release read and a merge read on one lane's read port in one cycle
