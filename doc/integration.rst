@@ -313,6 +313,11 @@ unless the table gives a shift-mode figure.
 The budgets are set in ``constraints/hac_top.sdc`` and in the top's sign-off limits, which
 agree. Formats, handshakes and registers are in the Interface document.
 
+The raster unit must give every tile a tag other than that of the tile two before it, which
+used the same tile buffer. Otherwise a late copy of a result of the older tile can merge into
+the newer one (Interface, "Errors"). Tags from a counter that steps by one at each tile meet
+this rule.
+
 Texture bus
 -----------
 
