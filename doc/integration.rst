@@ -11,7 +11,9 @@ Each figure names the run that made it, and the table in Runs gives their commit
 figures of A0 and A1 come from ``make -j2 signoff`` on a clean clone of 29cc12f, which rebuilt
 both revisions at both levels and ran the sign-off command on all four configurations
 (slice-signoff-29cc12f, slice-a1-signoff-29cc12f, top-signoff-29cc12f, top-a1-signoff-29cc12f),
-and from the project's own checks in the same run. A0's slice is signed off (SIGNOFF PASS).
+and from the project's own checks in the same run. Release 1.2 (6104363) rebuilt the same
+layouts, with byte-identical final DEFs, and gave the same figures and verdicts. A0's slice is
+signed off (SIGNOFF PASS).
 A0's top is OPEN on its mutants check (survivors that no A0 input reaches) and on the drop
 check (a fault of the command). A1's slice is OPEN on the frozen check's M1 item (a fault of the
 command, with the project's own layer comparison standing in), and A1's top on that item, the
