@@ -470,7 +470,23 @@ module hac_tb;
     return 50;
   endfunction
 
+  // Tag of the last tile drawn for each buffer
+  logic [5:0] last_tag [2];
+  bit tag_drawn [2] = '{1'b0, 1'b0};
+
+  // Tile n + 2 must not take tile n's tag, or a late copy of tile n could merge into it
+  // (interface, "Errors"), so a draw equal to the buffer's last tag is stepped on
   function automatic logic [5:0] new_tag(int buffer);
+    logic [5:0] tag = {5'(random32()), 1'(buffer)};
+
+    if (tag_drawn[buffer] && tag == last_tag[buffer]) tag[5:1] = tag[5:1] + 5'd1;
+    last_tag[buffer] = tag;
+    tag_drawn[buffer] = 1'b1;
+    return tag;
+  endfunction
+
+  // Tag of a beat that starts a tile in the wrong buffer, which opens no tile
+  function automatic logic [5:0] stray_tag(int buffer);
     return {5'(random32()), 1'(buffer)};
   endfunction
 
@@ -531,8 +547,8 @@ module hac_tb;
     // alone or, with its group 1 beat, as a pair
     if (inject_errors) begin
       int quad = random_below(256);
-      push_beat(make_beat(quad, new_tag(1 - buffer), 1'b0, 1'b0), 0);
-      if (LIGHTS > 4 && chance(50)) push_beat(make_beat(quad, new_tag(1 - buffer), 1'b0, 1'b1), -1);
+      push_beat(make_beat(quad, stray_tag(1 - buffer), 1'b0, 1'b0), 0);
+      if (LIGHTS > 4 && chance(50)) push_beat(make_beat(quad, stray_tag(1 - buffer), 1'b0, 1'b1), -1);
     end
 
     foreach (quads[i]) begin
@@ -2364,8 +2380,12 @@ module hac_tb;
     for (int t = 0; t < 3; t++) begin
       // T2 shares T's buffer, and its tag is T's with a nonzero change in the drawn bits, since
       // a tag equal to T's would keep the copy current
-      if (t == 2) tags[t] = {tags[0][5:1] ^ 5'(1 + random_below(31)), tags[0][0]};
-      else tags[t] = new_tag(bench_next_buffer);
+      if (t == 2) begin
+        tags[t] = {tags[0][5:1] ^ 5'(1 + random_below(31)), tags[0][0]};
+        last_tag[tags[t][0]] = tags[t];
+      end else begin
+        tags[t] = new_tag(bench_next_buffer);
+      end
       bench_next_buffer = 1 - bench_next_buffer;
       tiles_generated++;
       foreach (masks[p, l]) masks[p][l] = '0;
