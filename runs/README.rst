@@ -1002,3 +1002,83 @@ run. Runs that stopped before extraction were not timed.
      - 0 at both global routes of A0
      - 0
      - 144,530 (die), 75.4%
+   * - slice-function-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (layouts of 6104363)
+     - function checks (passed; mutants 93.3%, 75%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,921 (die), 61.8%
+   * - slice-a1-function-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (layouts of 6104363)
+     - function checks (passed; mutants 96.7%, 90%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,921 (die), 61.8%
+   * - top-function-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (layouts of 6104363)
+     - function checks (open: mutants 83.3%, 80%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 144,530 (die), 75.4%
+   * - top-a1-function-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (layouts of 6104363)
+     - function checks (passed; mutants 100%, 95%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 144,530 (die), 75.4%
+   * - slice-gatesim-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (netlists of 6104363)
+     - gate-level check (passed, 18 of 18)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,921 (die), 61.8%
+   * - slice-a1-gatesim-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (netlists of 6104363)
+     - gate-level check (passed, 18 of 18)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,921 (die), 61.8%
+   * - top-gatesim-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (netlists of 6104363)
+     - gate-level check (passed, 22 of 22)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 144,530 (die), 75.4%
+   * - top-a1-gatesim-81f0a1b (``bench-tags-1.rst``)
+     - 2026-12-25
+     - 81f0a1b (netlists of 6104363)
+     - gate-level check (passed, 22 of 22)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 144,530 (die), 75.4%
