@@ -350,8 +350,8 @@ late result that meets its pixel's release the counter is free.
 A tile closes only once every pixel has been released, that is, once R covers E everywhere, so
 any result of the tile that is still on its way to its record then is a copy of a received
 sample or an unexpected one. Such a late result left its port while its tile was open, and it
-can reach its lane after the tile's last flush beat, when the buffer has already opened the
-next tile. It is dropped and counted once, but which of ``ERR_TILE``, ``ERR_UNDECLARED``,
+can reach its lane after the tile's last flush beat, when its buffer may already hold tile
+n + 2. It is dropped and counted once, but which of ``ERR_TILE``, ``ERR_UNDECLARED``,
 ``ERR_UNEXPECTED`` and ``ERR_DUPLICATE`` takes it is free, because it depends on how long it
 waits in its lane. The total of those four counters is exact, and no record changes.
 
@@ -359,7 +359,7 @@ The raster stream must give tile n + 2 a tag other than tile n's, since both use
 buffer. When it takes the same tag, a late result of tile n that reaches its lane once tile
 n + 2 has declared the pixel is checked against tile n + 2's record, and merges into it if the
 sample is expected there and not yet received. Tags taken from a counter that steps by one at
-every tile keep the two apart for 64 tiles.
+every tile meet the rule, since a tag then returns only after 64 tiles.
 
 Ordering and shared resources
 -----------------------------
