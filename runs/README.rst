@@ -1082,3 +1082,43 @@ run. Runs that stopped before extraction were not timed.
      - not run
      - not run
      - 144,530 (die), 75.4%
+   * - slice-signoff-16b939d (``signoff-16b939d.rst``)
+     - 2026-12-25
+     - 16b939d
+     - sign-off (passed)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - slice-a1-signoff-16b939d (``signoff-16b939d.rst``)
+     - 2026-12-25
+     - 16b939d
+     - sign-off (open: frozen M1, tool)
+     - 22.2
+     - 0
+     - 9.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.8%
+   * - top-signoff-16b939d (``signoff-16b939d.rst``)
+     - 2026-12-25
+     - 16b939d
+     - sign-off (open: mutants; drop, tool)
+     - 23.5
+     - 0
+     - 11.3 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-signoff-16b939d (``signoff-16b939d.rst``)
+     - 2026-12-25
+     - 16b939d
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 23.9
+     - 0
+     - 11.5 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%
