@@ -166,9 +166,9 @@ timed paths. AXI4-Lite is timed on ``cfg_clk``. The chip must:
 
 * drive ``cfg_clk_en`` from a ``core_clk`` register of the clock controller within 375 ps
   of the edge, toggling in each cycle (high, low, high, ...) whenever ``core_clk`` runs, in
-  either reset too. The block never resets it. Held low, it stops the configuration block
-  and AXI4-Lite, and the pending error counts stop at 255. Held high, it runs ``cfg_clk`` at
-  the full rate, for which the block is not timed.
+  either reset too. The block never resets it. It must not be held low. That stops the
+  configuration block and AXI4-Lite, and errors beyond the first 255 of a kind may go
+  uncounted. Held high, it runs ``cfg_clk`` at the full rate, for which the block is not timed.
 * clock the AXI4-Lite master from a clock gate of its own on the same ``core_clk``, enabled
   by the same ``cfg_clk_en``, so that master and block share their ``cfg_clk`` edges. With the
   opposite phase each AXI4-Lite path would get half of the time that its budget assumes.
@@ -323,10 +323,9 @@ this rule.
 Texture bus
 -----------
 
-``tex_out_valid`` and ``tex_out_data`` in cycle n + 2 equal ``tex_in_valid`` and
-``tex_in_data`` of cycle n, so the chip must count two ``core_clk`` cycles on the texture path
-through the block. The bus has no ready and no reset, passes data through either reset, and
-holds the last beat on ``tex_out_data`` while ``tex_out_valid`` is 0. ``tex_out_valid`` is
+The bus takes two ``core_clk`` cycles through the block (Interface, "Texture bus"), so the chip
+must count them on the texture path. The bus has no ready and no reset, and passes data through
+either reset. ``tex_out_valid`` is
 known two cycles after ``tex_in_valid`` is and not through a reset, so the chip must drive
 ``tex_in_valid`` from power-up.
 
@@ -504,9 +503,8 @@ sees.
    * - ``STATUS`` bit 6
      - reserved, reads 0
      - ``TARGET_FLUSHING``, sticky, set when a raster beat waits for a tile buffer that is
-       still flushing, cleared by writing 1 with ``axi_wstrb[0]`` set. A condition of a single
-       ``core_clk`` cycle sets it one or two ``core_clk`` cycles later, and a set in the cycle of
-       a clear wins
+       still flushing, cleared by writing 1 with ``axi_wstrb[0]`` set, at the time that the
+       Interface gives ("Revision A1"). A set in the cycle of a clear wins
    * - ``axi_wdata[6]``
      - not read
      - clears ``STATUS`` bit 6

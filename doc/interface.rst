@@ -28,6 +28,8 @@ both clocks must run throughout.
      - Cycles after the pin changes
    * - Port readies of the domain are low (from a register)
      - at most 3 after the pin falls
+   * - ``flush_valid`` (``core_rst_n``), ``axi_bvalid`` and ``axi_rvalid`` (``cfg_rst_n``) are low
+     - at most 5 after the pin falls
    * - Logic of the domain is in reset
      - from 4 after the pin falls
    * - Logic leaves reset
@@ -36,8 +38,8 @@ both clocks must run throughout.
      - 8 or more after the pin rises (``core_rst_n``), 5 or more (``cfg_rst_n``)
 
 A transfer that completes while its ready is still high is accepted. One accepted before the
-logic enters reset is lost with the rest of that domain's state. No transfer completes while
-the logic behind its port is in reset.
+logic enters reset is lost with the rest of that domain's state. No port accepts a transfer
+while the logic behind it is in reset.
 
 What a reset of one domain alone does:
 
@@ -105,7 +107,7 @@ register output.
      - out
      - 1, 512
      - east
-     - Texture return bus out, exactly two cycles after in
+     - Texture return bus out, two cycles after in
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
@@ -227,8 +229,8 @@ reset. A beat is dropped and counted in ``ERR_RASTER`` when it starts a tile in 
 buffer or has a quad index not above the previous one in its tile. A dropped beat that has
 ``last`` set still ends its tile if that tile is open. A beat that starts a tile in the wrong
 buffer is accepted only once the buffer that the next tile must use is free, and is then
-dropped. Within a tile only the first beat's tag counts, so a later beat with another tag
-still belongs to the open tile.
+dropped and opens no tile. Within a tile only the first beat's tag counts, so a later beat with
+another tag still belongs to the open tile.
 
 At ``LIGHTS`` up to 4 every beat has group 0, and a beat with group 1 is dropped and counted
 as well.
@@ -244,14 +246,16 @@ tile in the wrong buffer or its quad index is not above the previous one. Every 
 counts once in ``ERR_RASTER``, so a dropped pair counts twice. For example, the beats (q3, g0),
 (q5, g0), (q5, g1), (q6, g1) declare quad 5 and drop the other two beats, counting 2.
 
-Pairing does not change when a tile opens or ends. Both happen as the beats are accepted,
-before the beat after them is known, so a group 0 beat that starts a tile opens it with its own
-tag even when it is then dropped alone, and the pair that follows belongs to that tile. A lone
-group 0 beat that opens a tile, followed by a lone group 1 beat with ``last``, gives a tile that
-declares nothing and is flushed with every pixel released as if declared with empty masks. A
-group 0 beat waits in the block for the beat after it, and is dropped and counted only when
-that beat has been accepted. While no tile is being declared, the port takes no beat, of either
-group, until the buffer that the next tile must use is free.
+Pairing does not change when a tile opens or ends. Both happen as the beats are accepted, before
+the beat after them is known, so a group 0 beat that starts a tile in the buffer that the next
+tile must use opens it with its own tag even when it is then dropped alone, and the pair that
+follows belongs to that tile. A lone group 0 beat that opens a tile, followed by a lone group 1
+beat with ``last``, gives a tile that declares nothing and is flushed with every pixel released
+as if declared with empty masks. A group 0 beat waits in the block for the beat after it, and is
+dropped and counted only when that beat has been accepted. While no tile is being declared, the
+port takes no beat, of either group, until the buffer that the next tile must use is free. In
+revision A0, while a tile is being declared, ``rast_ready`` is low for at most one cycle in a
+row, once a quad while a group 0 beat waits for its partner.
 
 The ray unit may launch a quad's rays from the cycle after its last beat transfers (the group 1
 beat at ``LIGHTS`` = 5). The block accepts a beat that starts a tile only once that tile's
@@ -340,12 +344,12 @@ counter.
      - A raster beat dropped, as listed under the raster format
 
 A tile is open from its first accepted beat until its last flush beat transfers. ``ERR_LIGHT``
-and ``ERR_TILE`` are judged when a result leaves its port's buffer. A result for an open tile
-whose quad has not yet been declared waits at its port, and its port accepts nothing more until
-it goes on. The other checks are made at the merge, in the order of the table, so a result
-counts once. A result that reaches its record after the pixel was released counts in
-``ERR_UNDECLARED``, and one that arrives before counts as unexpected or duplicate, so for a
-late result that meets its pixel's release the counter is free.
+and ``ERR_TILE`` are judged, in that order, when a result leaves its port's buffer. A result for
+an open tile whose quad has not yet been declared waits at its port, and its port accepts at
+most one more result until it goes on. The other checks are made at the merge, in the order of
+the table, so a result counts once. A result that reaches its record after the pixel was
+released counts in ``ERR_UNDECLARED``, and one that arrives before counts as unexpected or
+duplicate, so for a late result that meets its pixel's release the counter is free.
 
 A tile closes only once every pixel has been released, that is, once R covers E everywhere, so
 any result of the tile that is still on its way to its record then is a copy of a received
@@ -369,9 +373,12 @@ Ordering and shared resources
 
    * - Requests that meet
      - Outcome
-   * - Several results for one record in one cycle, on any ports
+   * - Several results for different samples of one record in one cycle, on any ports
      - Each is merged once. The order among them is free, and the record is the same in
        every order
+   * - Two results for one sample of one record, with the same or a different hit or distance
+     - The first to reach the record merges and the other counts in ``ERR_DUPLICATE``. Which
+       one is first is free while both are in the block
    * - A result and the declaration of its record
      - A result is only sent once its quad is declared, so it always merges into the new
        record
@@ -413,9 +420,9 @@ record within 8 cycles of its transfer at the port.
 Texture bus
 -----------
 
-``tex_out_valid`` and ``tex_out_data`` in cycle n + 2 equal ``tex_in_valid`` and ``tex_in_data``
-of cycle n. When ``tex_out_valid`` is 0, ``tex_out_data`` holds the last beat. The bus has no reset
-and passes data through either reset. ``tex_out_valid`` is known two cycles after
+``tex_out_valid`` in cycle n + 2 equals ``tex_in_valid`` of cycle n, and ``tex_out_data`` equals
+``tex_in_data`` of cycle n when that was valid and otherwise holds the last valid beat. The bus
+has no reset and passes data through either reset. ``tex_out_valid`` is known two cycles after
 ``tex_in_valid`` is.
 
 Scan
@@ -465,18 +472,19 @@ are ignored. Every access takes one beat; a write applies only to byte lanes who
        ``ERR_RASTER``
      - RO, write clears
      - 0
-     - 16-bit error counts in bits 15:0, stopping at 0xFFFF. A write with ``axi_wstrb[0]`` set
-       clears the counter, whatever the data
+     - 16-bit error counts in bits 15:0, stopping at 0xFFFF. Bits 31:16 read 0. A write with
+       ``axi_wstrb[0]`` set clears the counter, whatever the data
 
 ``STATUS`` bits 9:8 and the counters see an error or a tile change at most 4 ``core_clk`` cycles
 after it is decided: when a result leaves its port's buffer, when a raster beat leaves the
 decoder's buffer, or at the merge. Clearing a counter while ``count_en`` is 0 sets it to 0.
 
-AXI4-Lite handshakes: ``axi_awready`` and ``axi_wready`` rise together for one cycle once both
-``axi_awvalid`` and ``axi_wvalid`` are high and no write response is waiting, and ``axi_bvalid``
-follows in the next cycle. ``axi_arready`` rises for one cycle when ``axi_arvalid`` is high and no
-read data is waiting, and ``axi_rvalid`` follows in the next cycle. Each side holds its
-response until the master's ready.
+AXI4-Lite handshakes: ``axi_awready`` and ``axi_wready`` are high together for one cycle, the
+``cfg_clk`` cycle after one in which ``axi_awvalid`` and ``axi_wvalid`` are both high and
+``axi_bvalid`` and ``axi_awready`` are low, and ``axi_bvalid`` follows in the next cycle.
+``axi_arready`` is high for one cycle, the cycle after one in which ``axi_arvalid`` is high and
+``axi_rvalid`` and ``axi_arready`` are low, and ``axi_rvalid`` follows in the next cycle. Each side
+holds its response until the master's ready.
 
 Revision A1
 -----------

@@ -308,12 +308,12 @@ Configuration block
 -------------------
 
 The AXI4-Lite slave and the registers run on ``cfg_clk``. Errors are counted first on
-``core_clk``: each kind has a pending count that adds the dropped results of every lane and of
-the arbiter in each cycle. At a ``core_clk`` edge where ``cfg_clk_en`` is high, which is a
-``cfg_clk`` edge too, the configuration block adds the pending counts into its counters and
-sticky bits and the pending counts restart. The two clocks share that edge, so the transfer is
-an ordinary timed path. A reset of either domain alone therefore loses no count that the other
-has taken.
+``core_clk``: each kind has two pending counts, one for slices 0 to 3 with the arbiter and the
+decoder and one for slices 4 to 7, which add their dropped results in each cycle and stop at
+255. At a ``core_clk`` edge where ``cfg_clk_en`` is high, which is a ``cfg_clk`` edge too, the
+configuration block adds the pending counts into its counters and sticky bits and the pending
+counts restart. The two clocks share that edge, so the transfer is an ordinary timed path. A
+reset of either domain alone therefore loses no count that the other has taken.
 
 Clocks and resets
 -----------------
