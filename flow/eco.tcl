@@ -243,6 +243,35 @@ proc net_tree {net {inverted 0}} {
   return $found
 }
 
+# A buffer or inverter whose tree reaches only scan inputs is part of a scan
+# link, since hold repair in shift mode buffers some links
+proc scan_link_only {inst} {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [output_net $inst]
+  if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    return 0
+  }
+  set reached 0
+  foreach entry [net_tree $output] {
+    set net [lindex $entry 0]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set reader [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$reader getMaster] getName]]} continue
+      if {![[$reader getMaster] isSequential] || [[$iterm getMTerm] getName] ne "SI"} {
+        return 0
+      }
+      incr reached
+    }
+  }
+  return [expr {$reached > 0}]
+}
+
 # Net of a given polarity in a root's buffer tree with a pin nearest to a point
 proc nearest_tap {root inverted point} {
   lassign $point x y

@@ -18,7 +18,8 @@ global_route -start_incremental
 # queue) gated by a register that holds 0. Every functional reader of that
 # register's QN moves to the QN of entry 2's register: the gate then reads
 # three_waiting twice, and merge_first is three_waiting. No spare is used.
-# The register keeps its scan link, its only load left.
+# The register keeps its scan link, its only load left, with any hold buffers
+# on it.
 set holds [lmap inst [[block] getInsts] {
   expr {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_merge_lane\.u_merge_first\.u_flop$} [$inst getName]] ? $inst : [continue]}
 }]
@@ -42,6 +43,7 @@ foreach hold $holds {
     set reader [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {[[$reader getMaster] isSequential] && $pin eq "SI"} continue
+    if {[scan_link_only $reader]} continue
     set output [output_net $reader]
     if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
       error "[$reader getName] drives a port from the provision register"
