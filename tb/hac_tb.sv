@@ -2599,6 +2599,102 @@ module hac_tb;
     wait_axi();
   endtask
 
+  // A result for a skipped quad in a column that no beat of its open tile has reached. The
+  // tile declares quads 0 and 42, each with sample 0 of light 0 at pixel 0, and stays open, so
+  // quad 41 is skipped and its pixel (18, 4) lies in slice 2, which takes no declaration of the
+  // tile. The result carries the open tile's tag, so it counts in ERR_UNDECLARED and never in
+  // ERR_TILE. The first tile sends it on port 1 after quad 42, and the second before, so that
+  // it waits at its port until quad 42 shows the skip. The tile then ends with an empty quad
+  localparam int SKIPPED_DELAY = 60;
+  localparam int SKIPPED_READ = 80;
+
+  task automatic skipped_quad_case();
+    logic [7:0] masks [4][MASK_LIGHTS];
+    logic [7:0] empty [4][MASK_LIGHTS];
+    logic [5:0] tag;
+    ray_item_t skipped;
+    int first_beat;
+    int second_beat;
+    int last_beat;
+    int unsigned tile_errors;
+    int unsigned undeclared;
+    axi_result_t counts [4];
+    axi_result_t status;
+
+    drain();
+    foreach (masks[p, l]) begin
+      masks[p][l] = (p == 0 && l == 0) ? 8'h01 : 8'h00;
+      empty[p][l] = '0;
+    end
+    side_ports = 4'b0010;
+
+    for (int early = 0; early < 2; early++) begin
+      int label = 300 + 10 * early;
+      string sent = early ? "before" : "after";
+
+      // Counters ahead of the tile, with the sticky bits cleared
+      axi_read(ADDR_COUNTER + 4 * ERR_TILE, label);
+      axi_read(ADDR_COUNTER + 4 * ERR_UNDECLARED, label + 1);
+      axi_write(ADDR_STATUS, 32'h3F);
+      wait_axi();
+      tile_errors = model.errors_total[ERR_TILE];
+      undeclared = model.errors_total[ERR_UNDECLARED];
+
+      tag = new_tag(bench_next_buffer);
+      bench_next_buffer = 1 - bench_next_buffer;
+      tiles_generated++;
+      skipped.data = make_result(18, 4, 2, 0, 1'b0, 16'h0, tag);
+      skipped.gap = 0;
+
+      first_beat = push_quad(0, tag, 1'b0, masks, 0);
+      if (early) begin
+        skipped.beat = first_beat;
+        side_queue.push_back(skipped);
+        while (side_queue.size() != 0 || res_valid[1]) tick();
+        if (model.waiting[tag[0]].size() != 1)
+          fail($sformatf("skipped quad: %0d results wait for their quad, expected the one sent early",
+                         model.waiting[tag[0]].size()));
+        ticks(SKIPPED_DELAY);
+      end
+      second_beat = push_quad(42, tag, 1'b0, masks, 0);
+      while (beats_accepted <= second_beat) tick();
+      if (!early) begin
+        ticks(SKIPPED_DELAY);
+        skipped.beat = second_beat;
+        side_queue.push_back(skipped);
+        while (side_queue.size() != 0 || res_valid[1]) tick();
+      end
+      ticks(SKIPPED_READ);
+
+      // One undeclared result and nothing else, in the model and in the registers
+      if (model.errors_total[ERR_UNDECLARED] - undeclared != 1 || model.errors_total[ERR_TILE] != tile_errors)
+        fail($sformatf("skipped quad, result %s the skip: the model counted %0d undeclared and %0d tile errors, expected 1 and 0",
+                       sent, model.errors_total[ERR_UNDECLARED] - undeclared, model.errors_total[ERR_TILE] - tile_errors));
+      axi_read(ADDR_COUNTER + 4 * ERR_TILE, label + 2);
+      axi_read(ADDR_COUNTER + 4 * ERR_UNDECLARED, label + 3);
+      axi_read(ADDR_STATUS, label + 4);
+      wait_axi();
+      if (!find_result(label, counts[0]) || !find_result(label + 1, counts[1]) || !find_result(label + 2, counts[2])
+          || !find_result(label + 3, counts[3]) || !find_result(label + 4, status)) begin
+        fail("skipped quad: register reads missing");
+      end else begin
+        if (counts[2].data != counts[0].data || counts[3].data - counts[1].data != 1)
+          fail($sformatf("skipped quad, result %s the skip: ERR_TILE rose by %0d and ERR_UNDECLARED by %0d, expected 0 and 1",
+                         sent, counts[2].data - counts[0].data, counts[3].data - counts[1].data));
+        if (status.data[5:0] !== 6'b000100)
+          fail($sformatf("skipped quad, result %s the skip: STATUS bits 5:0 read %b, expected ERR_UNDECLARED's bit alone",
+                         sent, status.data[5:0]));
+      end
+
+      // The end of the tile, and its two samples
+      last_beat = push_quad(43, tag, 1'b1, empty, 0);
+      push_result(make_result(0, 0, 0, 0, 1'b1, random_distance(), tag), last_beat);
+      push_result(make_result(20, 4, 0, 0, 1'b1, random_distance(), tag), last_beat);
+      drain();
+    end
+    side_ports = '0;
+  endtask
+
   task automatic test_directed();
     // Texture beats alone, in pairs and in runs, with gaps
     tex_script = '{1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0,
@@ -2680,6 +2776,9 @@ module hac_tb;
 
     // A late result that comes back in E1 as its pixel is declared under the same tag
     reused_tag_case();
+
+    // A result for a skipped quad whose slice has no beat of the open tile
+    skipped_quad_case();
   endtask
 
   // Two tiles, one in each buffer, whose slice 0 pixels of the first quad row expect every
