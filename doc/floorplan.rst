@@ -268,7 +268,8 @@ arrival at the slice's registers, at SS.
    * - Ports
      - Input delay (ps, max / min)
      - Output delay (ps, max / min)
-   * - ``result_valid``, ``result_data``, ``decl_valid``, ``decl_data``, ``ret_credit``, ``rst_n``, ``scan_in``
+   * - ``result_valid``, ``result_data``, ``tile_tag``, ``decl_valid``, ``decl_data``, ``ret_credit``,
+       ``rst_n``, ``scan_in``
      - 380 / 40
      -
    * - ``slice_id``

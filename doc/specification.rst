@@ -68,11 +68,18 @@ controller through one register.
      - ``LIGHTS``
      - A one-cycle pulse on bit l for each entry that lane l takes out of its ingress queue.
        The top starts each lane's credit at 8
+   * - ``tile_tag``
+     - in
+     - 12
+     - The tag that the decoder holds for each tile buffer, buffer b in bits 6b + 5 to 6b. It
+       changes in the cycle after a tile opens in the buffer. The slice registers it, four
+       cycles before the first result of that tile can reach E2
    * - ``decl_valid``, ``decl_data``
      - in
      - 1, 144
-     - A raster beat in the raster format, with the tile's tag. Sent to the slices that own one
-       of the quad's columns, and to every slice when ``last`` is set. ``last`` is only set on
+     - A raster beat in the raster format, with the tile's tag, of which the slice reads only
+       bit 0 (the buffer). Sent to the slices that own one of the quad's columns, and to
+       every slice when ``last`` is set. ``last`` is only set on
        a beat that ends the tile, so never on a group 0 beat at five lights. A beat with
        ``group`` and bit 24 (``RAST_END_ONLY``, pixel 0, slot 1, bit 0) both set declares
        nothing and only ends the tile. The decoder sends one for a dropped beat that ends an
@@ -139,6 +146,7 @@ and a result never waits for a quad that cannot be sent.
 
 A beat that starts a tile opens its buffer with the beat's tag as soon as it is accepted at
 the port, so a result that the ray unit returns in the next cycle already finds its tile open.
+The decoder's record of each buffer's tag goes to the arbiter, the packer and every slice.
 With five lights only a group 0 beat starts a tile and only a group 1 beat ends one. The input
 side decides this for each beat as it arrives, before any pairing, so a group 0 beat that later
 turns out to be unpaired still opens its tile.
@@ -264,9 +272,9 @@ The merge loop is one cycle: from the E2 record register through the forwarding 
 minimum and the sum to the macro's write data and to the E2 register's own input for a
 following result on the same word.
 
-Drop checks in E2, in order: the buffer's current tag differs from the result's (``err_tile``,
-for a result that reached the slice just as its tile closed); the pixel is not declared
-(``err_undeclared``); the sample is not in E (``err_unexpected``); the sample is in R
+Drop checks in E2, in order: the result's tag differs from the buffer's tag on ``tile_tag``
+(``err_tile``, for a late result whose buffer has since opened another tile); the pixel is not
+declared (``err_undeclared``); the sample is not in E (``err_unexpected``); the sample is in R
 (``err_duplicate``). A dropped result does not take the write slot.
 
 Slice: scoreboard and release
@@ -465,6 +473,13 @@ to ``rtl/`` needs a reason from a report, a review case or a failing test, and i
        repaired in A0. A register's output is no constant, so A0's synthesis and repair now
        build and time that logic, and A1 moves the register's loads onto the QN of
        ``entry_valid[2]``
+   * - Each slice takes the tag of each tile buffer from the decoder on its own port,
+       ``tile_tag``, in place of a register loaded from the declaration beats that it receives
+     - A result for a skipped pixel counted in ``ERR_TILE`` in place of ``ERR_UNDECLARED``
+       while its tile was still being declared. A slice that owns no column of the tile's
+       quads declared so far has received no beat of the tile, and so held the tag of the
+       tile two before in the same buffer, or its reset value (``skipped_quad_case`` of the
+       bench)
 
 Revision A1
 -----------

@@ -269,7 +269,7 @@
    );
  
    // Result arbiter
-@@ -269,19 +271,22 @@
+@@ -270,19 +272,22 @@
  
    // Errors and configuration
    logic [1:0][5:0][7:0] pending;
@@ -303,7 +303,7 @@
    );
  
    hac_config u_config (
-@@ -289,6 +294,7 @@
+@@ -290,6 +295,7 @@
      .reset             (cfg_reset),
      .ready_enable_next (cfg_ready_enable_next),
      .pending           (pending),

@@ -20,6 +20,9 @@ module hac_slice
   input  logic [159:0]        result_data,
   output logic [LIGHTS-1:0]   lane_credit,
 
+  // Tag of the tile that each buffer holds, buffer b in bits 6b + 5 to 6b
+  input  logic [11:0]         tile_tag,
+
   // Declarations
   input  logic                decl_valid,
   input  logic [143:0]        decl_data,
@@ -212,16 +215,14 @@ module hac_slice
   assign push_base = {decl_qy, decl_qx[3:2]};
   assign end_valid = input_decl_valid && input_decl[RAST_LAST];
 
-  // Current tag of each buffer
+  // Current tag of each buffer. The decoder takes a tile's tag in the cycle
+  // that the tile opens, so every slice has it a cycle later, whether or not
+  // it owns a column of the tile's quads. The register needs no reset of its
+  // own, since the decoder's copy is cleared a cycle before the slice's reset.
   logic [1:0][TAG_BITS-1:0] buffer_tag;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      buffer_tag[0] <= TAG_BITS'(0);
-      buffer_tag[1] <= TAG_BITS'(1);
-    end else if (input_decl_valid) begin
-      buffer_tag[decl_tag[0]] <= decl_tag;
-    end
+    buffer_tag <= tile_tag;
   end
 
   // Lanes

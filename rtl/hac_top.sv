@@ -214,6 +214,7 @@ module hac_top
       .result_valid   (result_valid),
       .result_data    (result_data),
       .lane_credit    (lane_credit[s]),
+      .tile_tag       (tile_tag),
       .decl_valid     (decl_valid[s]),
       .decl_data      (decl_data),
       .decl_credit    (decl_credit[s]),

@@ -24,6 +24,7 @@ module hac_slice_scan_tb;
     .result_valid  (4'd0),
     .result_data   (160'd0),
     .lane_credit   (),
+    .tile_tag      (12'd0),
     .decl_valid    (1'b0),
     .decl_data     (144'd0),
     .decl_credit   (),
