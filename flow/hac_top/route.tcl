@@ -79,6 +79,27 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt -verbos
 # Detailed routing
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 0
 
+# Hold cells that the last setup repair made surplus
+# The hold repairs put delay cells on the trunks from cfg_clk_en and flush_ready
+# to the pending counts and the flush register, and the setup repair behind
+# them rebuilt the logic that follows. Extracted, those port paths then kept
+# +1.7 ps at SS, and flat timing missed them by 3.8 ps, while their hold paths
+# kept 47 to 74 ps at FF. Each cell on a setup path under 20 ps goes while every
+# hold path through it keeps 30 ps without it, and its nets are routed again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+global_route -start_incremental
+set surplus_nets [remove_surplus_hold_cells 20 30]
+foreach name $surplus_nets {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 0
+
 # Reports
 write_db $build/route.odb
 write_def $build/route.def
