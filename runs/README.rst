@@ -1122,3 +1122,123 @@ run. Runs that stopped before extraction were not timed.
      - 0 at both global routes of A0
      - 0
      - 144,530 (die), 75.4%
+   * - tag-slice-1 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 62a550d and work tree (tag register with a reset)
+     - final, and A1's ECO (placement check failed: scan chain)
+     - 17.7
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - tag-slice-2 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - the same RTL with dab2ff9's ECO script, scratch clone, four threads
+     - final, and A1's ECO (placement check passed)
+     - 17.7
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - tag-top-1 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 7ba0c98's content, work tree
+     - sign-off, timing only
+     - 4.0
+     - 0
+     - 19.5 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - slice-signoff-7ba0c98 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 7ba0c98
+     - sign-off (passed)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - slice-a1-signoff-7ba0c98 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 7ba0c98
+     - sign-off (open: frozen M1, tool)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - top-signoff-7ba0c98 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 7ba0c98
+     - sign-off (failed: stale mutants row; open: drop, tool); flat timing -3.8 ps
+     - 4.0
+     - 0
+     - 19.5 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-signoff-7ba0c98 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 7ba0c98
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 4.2
+     - 0
+     - 19.2 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%
+   * - tag-top-2 (``tile-tag-1.rst``)
+     - 2026-12-25
+     - 2760590's content, work tree
+     - final (flow's report)
+     - 20.8
+     - 0
+     - 19.9
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - slice-signoff-2760590 (``signoff-2760590.rst``)
+     - 2026-12-25
+     - 2760590
+     - sign-off (passed)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - slice-a1-signoff-2760590 (``signoff-2760590.rst``)
+     - 2026-12-25
+     - 2760590
+     - sign-off (open: frozen M1, tool)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - top-signoff-2760590 (``signoff-2760590.rst``)
+     - 2026-12-25
+     - 2760590
+     - sign-off (open: drop, tool)
+     - 17.4
+     - 0
+     - 19.5 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-signoff-2760590 (``signoff-2760590.rst``)
+     - 2026-12-25
+     - 2760590
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 17.0
+     - 0
+     - 19.2 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%
