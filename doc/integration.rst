@@ -8,14 +8,11 @@ leaves the outline, the pins, the supply grid and the clock tree as they are. Th
 gives what the chip needs to place, power, clock and time the block in either revision.
 
 Each figure names the run that made it, and the table in Runs gives their commits. The
-figures of A0 and A1 come from ``make -j2 signoff`` on a clean clone of 29cc12f, which rebuilt
+figures of A0 and A1 come from ``make -j2 signoff`` on a clean clone of 2760590, which rebuilt
 both revisions at both levels and ran the sign-off command on all four configurations
-(slice-signoff-29cc12f, slice-a1-signoff-29cc12f, top-signoff-29cc12f, top-a1-signoff-29cc12f),
-and from the project's own checks in the same run. Release 1.2 (6104363) rebuilt the same
-layouts, with byte-identical final DEFs, and gave the same figures and verdicts. A0's slice is
-signed off (SIGNOFF PASS).
-A0's top is OPEN on its mutants check (survivors that no A0 input reaches) and on the drop
-check (a fault of the command). A1's slice is OPEN on the frozen check's M1 item (a fault of the
+(slice-signoff-2760590, slice-a1-signoff-2760590, top-signoff-2760590, top-a1-signoff-2760590),
+and from the project's own checks in the same run. A0's slice is signed off (SIGNOFF PASS).
+A0's top is OPEN on the drop check alone (a fault of the command). A1's slice is OPEN on the frozen check's M1 item (a fault of the
 command, with the project's own layer comparison standing in), and A1's top on that item, the
 drop check and ``levels``, which reads A1's open slice run.
 
@@ -30,14 +27,14 @@ Placement
      - Run
    * - Die
      - 467.1 x 309.42 um (144,530 um2)
-     - top-signoff-29cc12f
+     - top-signoff-2760590
    * - Core
      - the whole height, and 0.864 um short of the west and east edges
      -
    * - Slices
      - two rows of four, the south row R0 and the north row MX, 8.1 um channels and a
        75.06 um spine between the rows
-     - check-channel_width on 29cc12f
+     - check-channel_width on 2760590
    * - Signal pins
      - west and east edges, on M4 and M6, between 1 um above the south slices and 1 um
        below the north ones
@@ -119,29 +116,29 @@ the testbench's workload run:
      - Run
    * - Slice
      - 1.5%
-     - 0.83%
+     - 1.06%
      - 0.84%
      - the 220 points of each net where the top's M7 straps cross the slice's M6 pins
      - 100.9 mW (144 mA), 85.8 mW of it the register files' stated figure
-     - slice-signoff-29cc12f
+     - slice-signoff-2760590
    * - Top, own cells
      - 1.0%
-     - 0.49%
-     - 0.50%
+     - 0.56%
+     - 0.62%
      - its M7 straps, along their length
-     - 21.2 mW (30 mA) of its own cells, with the slices drawing 807 mW through its straps
-     - check-ir_top_cells on top-signoff-29cc12f
+     - 21.4 mW (31 mA) of its own cells, with the slices drawing 807 mW through its straps
+     - check-ir_top_cells on top-signoff-2760590
    * - Both, worst drops added
      - 2.5%
-     - 1.35%
+     - 1.68%
      -
      -
      -
-     - check-ir_drop_sum on 29cc12f
+     - check-ir_drop_sum on 2760590
 
 The chip must hold the M7 straps at the supply along their length, and its own drop down to
 M7 comes out of the chip's budget. Sign-off's drop check at the top draws each slice's whole
-current from one node of each supply pin at the slice's centre, and reads 3.47% (top-a1-signoff-29cc12f) on VDD,
+current from one node of each supply pin at the slice's centre, and reads 3.47% (top-a1-signoff-2760590) on VDD,
 nearly all of it in a single M6 strap of the slice. That item stays open as a fault of the
 command (``signoff/pending``), and the top's own cells are read from the same run's
 voltages in its place. The drop of the top's M7 straps at the landings under the slices'
@@ -152,11 +149,11 @@ Clocks
 ------
 
 ``core_clk`` runs at 1.2 GHz (833 ps at SS), with 25 ps of setup and 8 ps of hold
-uncertainty and 5% OCV. The block's tree clocks its registers 492.1 ps after the pin at SS, 361.7 ps
-at TT and 285.6 ps at FF, with 26.0 ps of skew among them (top-signoff-29cc12f). The port budgets count from the mean arrival at the block's registers, so the
+uncertainty and 5% OCV. The block's tree clocks its registers 494.0 ps after the pin at SS, 358.1 ps
+at TT and 279.4 ps at FF, with 35.3 ps of skew among them (top-signoff-2760590). The port budgets count from the mean arrival at the block's registers, so the
 chip's tree must reach the block's ``core_clk`` pin earlier than the neighbours' registers by
 the block's insertion delay, which the Liberty views give. The registers on port paths lie
-within 16.2 ps of the mean at SS (top-signoff-29cc12f).
+within 14.5 ps of the mean at SS (top-signoff-2760590).
 
 ``cfg_clk`` is made inside from ``core_clk`` by one clock gate (``u_cfg_gate.u_cell``) with
 ``cfg_clk_en`` as its enable and ``scan_en`` as its test enable. It rises on those
@@ -172,7 +169,7 @@ timed paths. AXI4-Lite is timed on ``cfg_clk``. The chip must:
 * clock the AXI4-Lite master from a clock gate of its own on the same ``core_clk``, enabled
   by the same ``cfg_clk_en``, so that master and block share their ``cfg_clk`` edges. With the
   opposite phase each AXI4-Lite path would get half of the time that its budget assumes.
-* balance the master's gated clock against the block's ``cfg_clk`` registers (487.5 ps after the pin at SS in top-signoff-29cc12f).
+* balance the master's gated clock against the block's ``cfg_clk`` registers (492.3 ps after the pin at SS in top-signoff-2760590).
 
 The constraints define ``cfg_clk`` as a clock generated at ``u_cfg_gate.u_cell/GCLK`` from
 edges 1, 2 and 5 of ``core_clk`` in the functional mode, so flat timing of the block from its
@@ -369,9 +366,9 @@ every flop and the shift patterns must allow for it. The lengths are:
      - not built
      - slice5-place-3
    * - A0 and A1 at five lights
-     - 6,018 (5,937 and the 81 spare flops)
+     - 6,013 (5,932 and the 81 spare flops)
      - 682 behind slice 0, 683 behind each other
-     - the layouts of 29cc12f (scan chain stitching in the flow's logs)
+     - check-scan_shift_slice and check-scan_shift_top on 2760590
 
 Views
 -----
@@ -441,20 +438,20 @@ written with that typical view loaded. The figures that rest on it are therefore
      - Value
      - Run
    * - Slice setup at SS, hold at FF
-     - +22.2 ps, +9.2 ps
-     - slice-signoff-29cc12f
+     - +23.6 ps, +8.2 ps
+     - slice-signoff-2760590
    * - The slice's Liberty views, and the top's setup at SS and hold at FF timed through them
-     - +23.5 ps, +11.3 ps
-     - top-signoff-29cc12f
+     - +17.4 ps, +19.5 ps
+     - top-signoff-2760590
    * - Flat timing across both levels, setup at SS and hold at FF
-     - +15.7 ps, +10.0 ps
-     - check-flat_timing on 29cc12f
+     - +15.3 ps, +8.4 ps
+     - check-flat_timing on 2760590
    * - Slice power on the workload at TT
      - 100.9 mW, 85.8 mW of it the register files' stated figure
-     - slice-signoff-29cc12f
+     - slice-signoff-2760590
    * - Slice static drop, VDD and VSS, and the sum of both levels
-     - 0.83%, 0.84%, 1.35%
-     - slice-signoff-29cc12f, check-ir_drop_sum
+     - 1.06%, 0.84%, 1.68%
+     - slice-signoff-2760590, check-ir_drop_sum
    * - Read data of a lane's macro about 240 ps after the edge
      - a planning figure (Sunyani-HAC specification, "Slice: merge lane")
      -
@@ -539,21 +536,21 @@ Figures of A1
      - Run that gives it
    * - Spare gates used by the change, of 30
      - 0
-     - 14 (3 scan flops, 5 BUFx2, 3 AO22x1, 2 NOR2x1, 1 INVx1)
-     - ``make a1-spares`` on 29cc12f
+     - 15 (3 scan flops, 6 BUFx2, 3 AO22x1, 2 NOR2x1, 1 INVx1)
+     - ``make a1-spares`` on 2760590
    * - Spare cells left after A1, of each kind
      - 81 of each of the nine kinds
-     - SDFHx1 101, AO22x1 89, AOI22x1 92, BUFx2 87, INVx1 91, NAND2x1 92, NOR2x1 90,
+     - SDFHx1 101, AO22x1 89, AOI22x1 92, BUFx2 86, INVx1 91, NAND2x1 92, NOR2x1 90,
        OAI22x1 92, XOR2x1 92
-     - ``make a1-spares`` on 29cc12f
+     - ``make a1-spares`` on 2760590
    * - Setup slack at SS, hold slack at FF
-     - +22.2 ps, +9.2 ps
-     - +23.9 ps, +11.5 ps
-     - slice-a1-signoff-29cc12f, top-a1-signoff-29cc12f
+     - +23.6 ps, +8.2 ps
+     - +17.0 ps, +19.2 ps
+     - slice-a1-signoff-2760590, top-a1-signoff-2760590
    * - Drawn layers through M1 against A0
      - no difference (18 layers)
      - no difference (19 layers)
-     - ``make a1-frozen-layers`` on 29cc12f
+     - ``make a1-frozen-layers`` on 2760590
    * - Hand-off views
      - written from A1's databases
      - written from A1's databases
@@ -563,16 +560,11 @@ Open points
 -----------
 
 * Only A0's slice is signed off; the other three configurations are OPEN
-  (``signoff/pending`` and the verdicts above). Release 1.0 was run on 11215d7, and release
-  1.1, whose top is routed again, on 29cc12f. Each is signed off for A0's slice only, since
-  the release runs of the other three fail on those items.
+  (``signoff/pending`` and the verdicts above). Releases 1.0 (11215d7), 1.1 (29cc12f) and
+  1.2 (6104363) were each signed off for A0's slice only and came before the tag change of
+  7ba0c98, and the layouts of 2760590 have had no release run.
 * The top's drop check draws each slice's current at the slice's centre (a fault of the
-  command); the project's checks read 0.50% for the top's own cells and 1.35% summed.
+  command); the project's checks read 0.62% for the top's own cells and 1.68% summed.
   No flat or dynamic drop analysis was run ("Power").
-* The mutants check of A0's top misses its share, 25 of 30 against 26 (top-signoff-29cc12f):
-  two survivors change no output under any input (each proved equal to its module,
-  bench-mutants-5), and three are reached only by A1's order (each proved to have no effect
-  in A0 at the top, bench-mutants-7).
-  The slice's check passes since the A0 order case floods every lane of every slice.
 * Sign-off's DRC of the top covered part of the die's windows, so the chip's DRC must take
   the block in full.

@@ -402,21 +402,21 @@ figure plus the 2 mW that the limits add.
      - 100.9 mW (85.8 mW of it the ten register files), 144 mA
      - the 220 points of each net where the top's M7 straps cross the slice's M6 supply
        pins (``scripts/landing_points.py``)
-     - 0.83%
+     - 1.06%
      - 0.84%
-     - slice-signoff-29cc12f
+     - slice-signoff-2760590
    * - Top, own cells
-     - 21.2 mW of its own cells (30 mA), with each slice drawing its 100.9 mW through the
+     - 21.4 mW of its own cells (31 mA), with each slice drawing its 100.9 mW through the
        top's straps
      - the top's M7 straps, along their whole length
-     - 0.49%
-     - 0.50%
-     - ``check-ir_top_cells`` on top-signoff-29cc12f, and the same on top-a1-signoff-29cc12f
+     - 0.56%
+     - 0.62%
+     - ``check-ir_top_cells`` on top-signoff-2760590, and the same on top-a1-signoff-2760590
        (A0's grid)
    * - Sum of the two
      -
      -
-     - 1.35% (0.84% and 0.50%), limit 2.5%
+     - 1.68% (1.06% and 0.62%), limit 2.5%
      -
      - ``check-ir_drop_sum``
 
@@ -424,7 +424,7 @@ The slice's figure includes the drop along its M6 straps between the top's landi
 the cells' own spread of current. Sign-off's drop check at the top draws each slice's whole
 current from one node of each supply pin at the slice's centre, which sends it along a single
 0.288 um M6 strap and reads far more than either level's metal does (3.47% on VDD in
-top-signoff-29cc12f and top-a1-signoff-29cc12f, as in every run since 47db76b at the command's
+top-signoff-2760590 and top-a1-signoff-2760590, as in every run since 47db76b at the command's
 version 1.6d, ``runs/ir-levels-2.rst``). That item stays open as a fault of the command, and the project's check
 ``check-ir_top_cells`` reads the top's own cells from the same run's voltages in its place.
 A1 changes no supply metal, so A1's top run judges A0's grid too, and reads the same 3.47%.
@@ -789,8 +789,8 @@ hold, because the ``cfg_clk`` leaves come later than the ``core_clk`` leaves bes
 A0's routed top the scan link from each such cluster's ``core_clk`` spare flop to its
 ``cfg_clk`` spare flop needed hold buffers. A spare buffer in series is the remedy. The ECO's
 timing at SS and FF measures every path of the table. The A1 top's sign-off run met setup
-with +23.9 ps at SS and hold with +11.5 ps at FF over all its paths, these among them
-(top-a1-signoff-29cc12f).
+with +17.0 ps at SS and hold with +19.2 ps at FF over all its paths, these among them
+(top-a1-signoff-2760590).
 
 Provisions in A0
 ~~~~~~~~~~~~~~~~
