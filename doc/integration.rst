@@ -560,9 +560,9 @@ Open points
 -----------
 
 * Only A0's slice is signed off; the other three configurations are OPEN
-  (``signoff/pending`` and the verdicts above). Releases 1.0 (11215d7), 1.1 (29cc12f) and
-  1.2 (6104363) were each signed off for A0's slice only and came before the tag change of
-  7ba0c98, and the layouts of 2760590 have had no release run.
+  (``signoff/pending`` and the verdicts above). Release 1.3 (450f473), on the layouts of
+  2760590, is signed off for A0's slice only, as releases 1.0 to 1.2 were, and those came
+  before the tag change of 7ba0c98.
 * The top's drop check draws each slice's current at the slice's centre (a fault of the
   command); the project's checks read 0.62% for the top's own cells and 1.68% summed.
   No flat or dynamic drop analysis was run ("Power").

@@ -1242,3 +1242,83 @@ run. Runs that stopped before extraction were not timed.
      - 0 at both global routes of A0
      - 0
      - 144,530 (die), 75.4%
+   * - slice-signoff-450f473 (``release-1.3.rst``)
+     - 2026-12-25
+     - 450f473
+     - sign-off (passed)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - slice-a1-signoff-450f473 (``release-1.3.rst``)
+     - 2026-12-25
+     - 450f473
+     - sign-off (open: frozen M1, tool)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - top-signoff-450f473 (``release-1.3.rst``)
+     - 2026-12-25
+     - 450f473
+     - sign-off (open: drop, tool)
+     - 17.4
+     - 0
+     - 19.5 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-signoff-450f473 (``release-1.3.rst``)
+     - 2026-12-25
+     - 450f473
+     - sign-off (open: frozen M1 and drop, tool; levels)
+     - 17.0
+     - 0
+     - 19.2 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%
+   * - slice-release-450f473 (``release-1.3.rst``)
+     - 2026-12-26
+     - 450f473
+     - release (passed)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - slice-a1-release-450f473 (``release-1.3.rst``)
+     - 2026-12-26
+     - 450f473
+     - release (failed: frozen M1, tool)
+     - 23.6
+     - 0
+     - 8.2 at FF
+     - 0
+     - 0
+     - 12,921 (die), 61.9%
+   * - top-release-450f473 (``release-1.3.rst``)
+     - 2026-12-26
+     - 450f473
+     - release (failed: drop, tool)
+     - 17.4
+     - 0
+     - 19.5 at FF
+     - 0 at both global routes
+     - 0
+     - 144,530 (die), 75.4%
+   * - top-a1-release-450f473 (``release-1.3.rst``)
+     - 2026-12-26
+     - 450f473
+     - release (failed: frozen M1 and drop, tool; levels)
+     - 17.0
+     - 0
+     - 19.2 at FF
+     - 0 at both global routes of A0
+     - 0
+     - 144,530 (die), 75.4%
