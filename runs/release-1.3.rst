@@ -132,10 +132,14 @@ at either level. Both A1 netlists were proved equal to the patched RTL (``EQUIVA
 CI on 450f473 passed (``.ci/run`` on a clean clone with an empty ``HOME``, exit 0 after
 4,883 s, beside the release runs).
 
+``make images`` in the same clone, after the release runs, made pictures equal pixel for pixel
+to those in ``doc/images`` (``compare -metric AE``: 0 differing pixels at both levels); the
+files differ only in their date chunks, so the committed pictures, made from 2760590, stand for
+these layouts too.
+
 Not run
 -------
 
 * The declaration-queue proofs, which ``make signoff`` does not call; CI runs them.
-* ``make images``: the pictures in ``doc/images`` stay those of 2760590, whose final layouts
-  this run's figures match. The DEF and GDS files of this run were not compared byte for byte
-  with those of 2760590, whose build was not kept.
+* The DEF and GDS files of this run were not compared byte for byte with those of 2760590,
+  whose build was not kept.
